@@ -1,0 +1,137 @@
+===================================
+Reuss-FEC design review findings
+===================================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it, and again later by a second reading
+of the plan. Each row gives the failing case that was shown, its
+severity, the fix, and the bench run or flow run that covers it. Bench
+runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back frames with a single flag register in the update:
+       the last beats of each frame are raised with the next frame's
+       flags, because the register is reloaded while they are still
+       being raised.
+     - serious
+     - A frame's flags travel with its first beat. The syndrome unit
+       writes them into that beat's decision record entry, and the
+       update loads its flag register when the entry arrives.
+     - ``alternate`` (frames alternating clean and unclean RS
+       codewords, bit-exact)
+   * - R2
+     - An aborted frame between two clean frames is raised with the
+       earlier frame's flags, or clearing them at the abort strips the
+       earlier frame's last beats.
+     - serious
+     - As R1. Record entries start with zero flags, so an aborted frame
+       keeps zeros however soon the next frame starts.
+     - ``aborts`` (aborted frames of 1, 20 and 67 beats, one-beat
+       frames, a frame right after an abort)
+   * - R3
+     - Reset with ``west_hold`` high: the hold copies load 1, the stage
+       clock gates stay closed and the synchronous reset never reaches
+       the gated valid bits.
+     - serious
+     - Hold copies reset to 0, and every gate enable is the inverted
+       hold copy OR the synchronized reset.
+     - ``resets`` (hold high through a reset, hold on alternate cycles
+       in a minimum-length reset); four-state simulation
+   * - R4
+     - Hold in the cycle after a buffer read: the macro output goes
+       unknown at that edge and both beats of the pair are lost.
+     - serious
+     - Both beats are captured in the cycle after every read whatever
+       the hold. The macro model drives unknown after a cycle with
+       ``ce_in`` low and returns old data on a write.
+     - ``hold_after_read``
+   * - R5
+     - If the DSP fills the rate gap with ``west_valid`` low, every
+       frame aborts after a few beats and no codeword is ever clean.
+     - serious
+     - The interface specification states that the gap is filled with
+       ``west_hold`` and that ``west_valid`` low is a break.
+     - ``lanerate`` (85 beats in 108 cycles; ABORTED stays 0, CLEAN
+       counts)
+   * - R6
+     - After reset, datapath flops and unwritten buffer entries reach
+       the east port, so its value differs between random starts.
+     - moderate
+     - East port flops are reset and load zeros for an invalid beat; a
+       held cycle shows the frozen beat with ``east_valid`` low.
+     - every run checks the east port in every cycle; gate-level runs
+       from random and all-ones starts
+   * - R7
+     - ``rst_n`` alone after a threshold write returns the ``clk`` copy
+       to its reset value with no transfer to follow.
+     - moderate
+     - The threshold is resent whenever the crossing is idle, within 16
+       ``ring_clk`` cycles.
+     - ``ring_resets``
+   * - R8
+     - A ring reset in mid-packet leaves the node counting bytes out of
+       step, so a data byte can be taken as a hop count.
+     - moderate
+     - Packets are framed by ``ring_in_valid``; a cut packet is dropped
+       and a node leaving reset waits for a low cycle.
+     - ``ring_resets`` (ring reset at each byte of a packet, then a
+       read)
+   * - R9
+     - An early macro clock branch sized at SS gives only about 26 ps
+       of advance at FF against the macro's 50 ps hold, so about 1,580
+       SRAM inputs need delay cells.
+     - moderate
+     - The branch is sized at FF for at least 45 ps of advance, and the
+       SRAM write setup at SS is rechecked with it.
+     - clock tree run at FF: hold slack and hold cells on SRAM inputs
+   * - R10
+     - An 80 ps skew target lets port registers sit 45 to 55 ps from
+       the mean arrival, beyond sign-off's 44 ps window.
+     - moderate
+     - Port registers are held to 30 ps of the mean at each corner, and
+       the ungated hold copies are balanced to the gated depth.
+     - own skew script after the tree; port skew of the sign-off run
+   * - R11
+     - The size table left out the read capture, half the staging, the
+       pass-2 magnitudes and the counter snapshots.
+     - moderate
+     - Size table corrected (now also with the buffer's wait and output
+       registers); the outline and the Chase depth come from the first
+       synthesis.
+     - cell and flop counts of the first synthesis in the run records
+   * - S1
+     - ``rst_n`` pulsed in mid-traffic: the block starts a frame at
+       whatever beat follows the reset, so every later frame spans two
+       real frames and the outer feedback is lost for good.
+     - serious
+     - After a ``clk``-domain reset the block stays unaligned until an
+       enabled cycle with ``west_valid`` low. The DSP sends that cycle
+       after each reset and then starts a frame.
+     - ``resets`` (stream continuing mid-frame after a reset, then a low
+       cycle and clean frames)
+   * - S2
+     - A hold in the cycle after a read lets the capture registers take
+       the next pair over the newer beat of the previous pair, which
+       has not moved on yet.
+     - serious
+     - A wait register, frozen by hold, takes the newer beat in the
+       enabled cycle in which the older one moves on. Added to the size
+       table.
+     - ``hold_after_read``, ``random_hold``
+   * - S3
+     - A counter read soon after a snapshot returns the previous
+       snapshot, or bytes that change while being read, with no way to
+       tell.
+     - moderate
+     - ``SNAPSHOT`` bit 0 reads as busy until the copy has landed, the
+       snapshot has its own crossing, and counters read 0 while busy.
+     - ``ring``, ``cross_resets``

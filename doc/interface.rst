@@ -1,0 +1,416 @@
+====================================
+Reuss-FEC interface specification
+====================================
+
+Reuss-FEC sits between the lane DSP, which abuts its west edge, and the
+KP4 decoder across a channel to the east. Data moves on ``clk``.
+Configuration and counters move on an 8-bit register ring that runs from
+instance to instance on its own clock, ``ring_clk``. This document gives
+what is seen at the ports and registers in every cycle, fully enough to
+verify the block from.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - ``west_llr``
+     - in
+     - 768
+     - west
+     - clk
+     - bit ``i`` of codeword ``c`` is ``west_llr[3*(128*c+i) +: 3]`` =
+       ``{hard bit, magnitude[1:0]}``
+   * - ``west_valid``
+     - in
+     - 1
+     - west
+     - clk
+     - the beat holds data
+   * - ``west_hold``
+     - in
+     - 1
+     - west
+     - clk
+     - registered; at 1 it holds the block in the next cycle
+   * - ``east_data``
+     - out
+     - 240
+     - east
+     - clk
+     - symbol ``k`` in ``east_data[10*k +: 10]``
+   * - ``east_flag``
+     - out
+     - 24
+     - east
+     - clk
+     - low-reliability flag of symbol ``k`` in ``east_flag[k]``
+   * - ``east_valid``
+     - out
+     - 1
+     - east
+     - clk
+     - the port shows a beat in this cycle
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - north
+     - ring_clk
+     - from the previous instance
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - north
+     - ring_clk
+     - to the next instance, registered
+   * - ``clk``
+     - in
+     - 1
+     - north
+     -
+     - compute clock, 1.125 GHz
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     -
+     - ring clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - reset of the ``clk`` domain, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - reset of the ``ring_clk`` domain, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     -
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - north
+     - clk
+     - compute-domain scan chains
+   * - ``ring_scan_in``, ``ring_scan_out``
+     - in, out
+     - 1 each
+     - north
+     - ring_clk
+     - ring-domain scan chain
+
+The scan outputs are driven low in the RTL. The chains are stitched in
+layout, so the RTL, the netlist and the abstract agree on the ports.
+
+Enabled and held cycles
+=======================
+
+``west_hold`` is sampled at every rising edge of ``clk``. A cycle is
+*held* when ``west_hold`` was 1 at the edge that starts it, and
+*enabled* otherwise. In a held cycle the block stands still: the west
+port is not read, no beat moves, no counter of traffic changes and no
+SRAM is accessed. Time in this document is counted in enabled cycles
+unless it says otherwise.
+
+The DSP fills the 226.7 Gb/s lane into the 288 Gb/s of the block with
+``west_hold``, about 23 held cycles in 108. It never uses
+``west_valid`` for this. ``west_valid`` goes low only for a break in the
+stream, and a break inside a frame aborts that frame.
+
+West port
+=========
+
+In an enabled cycle the block takes ``west_llr`` and ``west_valid`` at
+the rising edge that ends the cycle. A beat with ``west_valid`` high is
+a valid beat. Every enabled cycle moves the pipeline by one beat, valid
+or not.
+
+Framing
+-------
+
+A frame is 68 consecutive valid beats. After a reset of the ``clk``
+domain the block is unaligned, and valid beats are decoded and shown but
+belong to no frame. The first enabled cycle with ``west_valid`` low
+aligns the block, and the next valid beat starts a frame. The DSP must
+therefore send at least one enabled cycle with ``west_valid`` low after
+the reset ends and before the first beat of a frame; beats sent earlier
+get no outer feedback. A frame completes with its 68th valid beat, and
+the next valid beat starts the next frame. An enabled cycle with
+``west_valid`` low in mid-frame aborts the frame.
+
+East port
+=========
+
+A beat taken at the end of enabled cycle ``t`` is shown in enabled cycle
+``t + 85``, counted in enabled cycles. The latency is the same for every
+beat under any hold pattern.
+
+The east port is registered, and in every cycle it shows the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``east_valid``
+     - ``east_data``, ``east_flag``
+   * - Enabled, a valid beat is due
+     - 1
+     - the beat's data and flags
+   * - Enabled, an invalid beat is due, or a beat lost to a reset
+     - 0
+     - zero
+   * - Held
+     - 0
+     - as in the previous cycle
+   * - ``clk`` domain in reset
+     - 0
+     - zero
+
+So ``east_data`` and ``east_flag`` are zero whenever they hold no beat,
+and a held cycle shows the frozen beat, which the next enabled cycle
+shows again with ``east_valid`` high.
+
+The flags of a beat use the ``clk``-domain copy of ``THRESHOLD`` in the
+cycle in which the beat enters the east port flops.
+
+Resets
+======
+
+Both reset pins are asynchronous and active low. Each passes through a
+two-flop synchronizer clocked by its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every beat in flight, framing (unaligned), hold copies, buffer
+       pointers and phase, record flags, syndrome unit, update flags,
+       east port, counters and their hold registers, the ``clk`` copy of
+       ``THRESHOLD`` (to 2), ``clk`` side of both crossings
+     - the ring, its registers and its port; SRAM contents
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - ring node, ``THRESHOLD`` (to 2), ``SNAPSHOT`` busy bit, counter
+       copies, ring side of both crossings, ring port
+     - the whole ``clk`` domain
+
+Both clocks run during either reset.
+
+Release timing
+--------------
+
+If ``rst_n`` rises between ``clk`` edges ``e-1`` and ``e``, the
+internal reset is released at edge ``e+1``. The cycle from edge ``e+1``
+to ``e+2`` is the first cycle out of reset. It is always enabled,
+whatever ``west_hold`` did, and a beat on the west port in it is taken at
+edge ``e+2``. ``west_hold`` sampled at edge ``e+2`` decides the next
+cycle. While the internal reset is asserted, nothing on the west port is
+taken. Every beat not yet shown when the internal reset asserts, two
+``clk`` edges after ``rst_n`` falls, is lost.
+
+``ring_rst_n`` works the same way on ``ring_clk``: a byte on
+``ring_in_*`` in the first ``ring_clk`` cycle out of reset is seen by the
+node, which still waits for a low cycle of ``ring_in_valid`` before it
+accepts a packet.
+
+One domain alone
+----------------
+
+A reset of the ``clk`` domain alone drops the beats in flight and
+returns the block to the unaligned state. The ring keeps working during
+it. A ring read during it returns the ring registers as usual. A snapshot
+requested during it stays pending, with the busy bit set, until the
+``clk`` domain is out of reset and has copied its counters, which are
+then the counts since the reset. Within 16 ``ring_clk`` cycles after the
+release, the ``clk`` copy of ``THRESHOLD`` is again equal to the ring
+register.
+
+A reset of the ``ring_clk`` domain alone drops any packet passing the
+node and returns ``THRESHOLD`` to 2. The ``clk`` domain keeps decoding,
+and within 16 ``ring_clk`` cycles after the release its copy of
+``THRESHOLD`` is 2 as well. A snapshot that was pending is abandoned, and
+the busy bit and the counter copies read 0.
+
+A reset of either domain in any cycle of a transfer between the clocks
+leaves both sides of the crossing ready for the next transfer. At worst
+the transfer that was cut is repeated.
+
+Register ring
+=============
+
+Packets
+-------
+
+A packet is four bytes on consecutive ``ring_clk`` cycles, with
+``ring_in_valid`` high for exactly those four bytes and low for at least
+one cycle between packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+     - Meaning
+   * - 0
+     - command
+     - 1 read, 2 write; any other value passes with no effect
+   * - 1
+     - hop count
+     - the node that receives 0 executes the packet
+   * - 2
+     - address
+     - register address
+   * - 3
+     - data
+     - write data, or the read result on the way out
+
+Each node passes every byte of an accepted packet to ``ring_out_*`` one
+``ring_clk`` cycle later. It passes the hop count decremented by one,
+modulo 256, so exactly one node in a chain of up to 256 executes a
+packet. The node that executes a read replaces the data byte with the
+register's value; a write takes the data byte and passes it unchanged.
+``ring_out_valid`` and ``ring_out_data`` are 0 in every cycle in which
+the node passes no byte.
+
+A packet starts at the first valid byte after a low cycle of
+``ring_in_valid``. A run of fewer than four valid bytes is a cut packet.
+Its bytes are passed as they come, so every later node sees the same cut
+run, and nothing executes, since execution takes place on the data byte.
+Valid bytes after the fourth of a run are neither passed nor executed.
+After its own reset a node passes nothing and executes nothing until it
+has seen a low cycle of ``ring_in_valid``.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - R
+     - 0xA5
+     - identification
+   * - 0x01
+     - ``THRESHOLD``
+     - RW, bits 2:0
+     - 2
+     - flag threshold; bits 7:3 read 0
+   * - 0x02
+     - ``SNAPSHOT``
+     - W bit 0, R bit 0
+     - 0
+     - writing 1 to bit 0 requests a snapshot; bit 0 reads as busy
+   * - 0x10 to 0x13
+     - ``FRAMES``
+     - R
+     - 0
+     - complete frames
+   * - 0x14 to 0x17
+     - ``ABORTED``
+     - R
+     - 0
+     - aborted frames
+   * - 0x18 to 0x1B
+     - ``CLEAN``
+     - R
+     - 0
+     - clean RS codewords
+   * - 0x1C to 0x1F
+     - ``INVALID``
+     - R
+     - 0
+     - pass-1 invalid Hamming codewords of valid beats
+   * - 0x20 to 0x23
+     - ``FLAGGED``
+     - R
+     - 0
+     - flagged symbols of valid beats on the east port
+
+Each counter is 32 bits, least significant byte at the lowest address,
+and wraps around. Reads of other addresses return 0, and writes to them
+or to read-only registers have no effect. A frame cut by ``rst_n`` is
+not counted, because ``rst_n`` clears the counters.
+
+Counter snapshots
+-----------------
+
+The counters live in the ``clk`` domain. A write of 1 to bit 0 of
+``SNAPSHOT`` sets the busy bit and requests a copy. The ``clk`` domain
+copies all five counters into hold registers at one edge, and the values
+are then copied into the ring domain, where the busy bit clears. The copy
+takes the counters as they stand at that edge, before any increment of
+the same edge. While busy is set, every counter address reads 0, so a
+counter read returns either fresh data or zero with busy visible. Busy
+clears within 8 ``ring_clk`` cycles of the write's data byte unless the
+``clk`` domain is in reset. A snapshot written while busy is set is
+merged with the pending one.
+
+A snapshot taken after the last beat of a sequence has left the east
+port counts every event of that sequence.
+
+Threshold
+---------
+
+A write to ``THRESHOLD`` changes the ring register at once. The ring
+domain sends its value to the ``clk`` domain again whenever the crossing
+is idle, so the ``clk`` copy equals the ring register within 16
+``ring_clk`` cycles after a write or after either reset ends. A beat
+uses the copy that holds when it enters the east port flops, so a change
+with beats in flight applies to some of them: every beat before a
+certain one uses the old value and every beat from it on uses the new.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Threshold write with beats in flight
+     - the old value for earlier beats and the new one for later beats,
+       switching once, at a beat that is free within the window above
+   * - Snapshot against a counter increment at the same edge
+     - the snapshot holds the count before that increment
+   * - Snapshot while a snapshot is busy
+     - merged; busy stays set until one copy lands
+   * - Counter read while busy
+     - reads 0
+   * - ``rst_n`` during a snapshot
+     - busy stays set; the copy lands after the reset with the counts
+       since the reset
+   * - ``ring_rst_n`` during a snapshot
+     - the snapshot is abandoned; busy and the copies read 0
+   * - Either reset in any cycle of a threshold transfer
+     - the transfer is repeated; the copy matches within the window
+   * - SRAM write and read of one entry
+     - never in one cycle; an entry is read ``2K - 1`` enabled cycles
+       after it was written, and rewritten 128 cycles after
+   * - Flag write-back and record write in one cycle
+     - both land; they name different entries, since a frame's first
+       entry is written 70 enabled cycles before its flags
