@@ -135,3 +135,11 @@ runs are named by their ``+test`` argument.
      - ``SNAPSHOT`` bit 0 reads as busy until the copy has landed, the
        snapshot has its own crossing, and counters read 0 while busy.
      - ``ring``, ``cross_resets``
+   * - S4
+     - The ``INVALID`` counter, defined as codewords whose every Chase
+       pattern is invalid, can never count: pattern 1 always has the
+       other parity from pattern 0 and ends in a correction.
+     - minor
+     - ``INVALID`` counts codewords whose hard decision is invalid
+       (nonzero syndrome, even parity).
+     - counter checks of ``lanerate``, ``alternate`` and ``aborts``

@@ -344,7 +344,8 @@ Registers
      - ``INVALID``
      - R
      - 0
-     - pass-1 invalid Hamming codewords of valid beats
+     - Hamming codewords of valid beats whose hard decision has a
+       nonzero syndrome and even parity
    * - 0x20 to 0x23
      - ``FLAGGED``
      - R

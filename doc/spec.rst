@@ -78,12 +78,15 @@ the model).
    A correction at a position that the pattern already flipped undoes
    that flip.
 6. The lowest metric wins, and ties go to the lower pattern. The winner's
-   candidate is the decision. The codeword is *invalid* when every
-   pattern is invalid; the decision is then the hard decision, from
-   pattern 0.
+   candidate is the decision.
 
-For D = 3 a valid metric is at most 12, so a valid pattern never reaches
-the saturated value.
+The weakest positions lie in different segments, so pattern 1 has the
+other parity from pattern 0, and half the patterns always end in a valid
+candidate. For D = 3 a valid metric is at most 12, so a valid pattern
+never reaches the saturated value and an invalid one never wins. A
+codeword counts as *invalid* for the ``INVALID`` counter when pattern 0,
+the hard decision itself, is invalid: a double error that a plain
+Hamming decoder would only detect.
 
 Symbols
 -------
@@ -299,8 +302,8 @@ Counters
 --------
 
 The ``clk`` domain keeps five 32-bit counters that wrap around: complete
-frames, aborted frames, clean RS codewords, pass-1 invalid codewords of
-valid beats, and flagged symbols of valid beats on the east port. A
+frames, aborted frames, clean RS codewords, invalid codewords (hard
+decision invalid, counted in pass 1) of valid beats, and flagged symbols of valid beats on the east port. A
 snapshot copies them into hold registers that the ring reads.
 
 Clocks, resets and modes
