@@ -175,14 +175,18 @@ The east port is registered, and in every cycle it shows the following.
      - zero
    * - Held
      - 0
-     - as in the previous cycle
+     - the beat that the next enabled cycle shows
    * - ``clk`` domain in reset
      - 0
      - zero
 
-So ``east_data`` and ``east_flag`` are zero whenever they hold no beat,
-and a held cycle shows the frozen beat, which the next enabled cycle
-shows again with ``east_valid`` high.
+So ``east_data`` and ``east_flag`` are zero whenever they hold no beat.
+The east port flops load at the end of every enabled cycle and stand
+still through held cycles, so a run of held cycles shows, with
+``east_valid`` low, the beat that the enabled cycle after the run shows
+with ``east_valid`` high. ``east_data`` and ``east_flag`` change only at
+the edge that ends an
+enabled cycle.
 
 The flags of a beat use the ``clk``-domain copy of ``THRESHOLD`` in the
 cycle in which the beat enters the east port flops.

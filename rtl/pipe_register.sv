@@ -25,7 +25,8 @@ module pipe_register #(
     localparam int LOW = group * GROUP_WIDTH;
     localparam int HIGH = (LOW + GROUP_WIDTH < WIDTH) ? LOW + GROUP_WIDTH - 1 : WIDTH - 1;
 
-    logic gated_clk;
+    logic            gated_clk;
+    logic [HIGH:LOW] stored;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -36,11 +37,13 @@ module pipe_register #(
 
     always_ff @(posedge gated_clk) begin
       if (RESET && rst) begin
-        q[HIGH:LOW] <= RESET_VALUE[HIGH:LOW];
+        stored <= RESET_VALUE[HIGH:LOW];
       end else begin
-        q[HIGH:LOW] <= d[HIGH:LOW];
+        stored <= d[HIGH:LOW];
       end
     end
+
+    assign q[HIGH:LOW] = stored;
   end
 
 endmodule
