@@ -64,6 +64,7 @@
       "+test=lanerate",
       "+test=alternate",
       "+test=aborts",
+      "+test=positions",
       "+test=resets",
       "+test=hold_after_read",
       "+test=ring",

@@ -319,12 +319,43 @@ def case_lanerate(builder):
     case_workload(builder, plans=((CLEAN, UNCLEAN, CLEAN), (CLEAN, CLEAN, CLEAN), (UNCLEAN, CLEAN, UNCLEAN), (UNCLEAN, UNCLEAN, CLEAN)))
 
 
+def search_codeword(rng, depth):
+    # Each segment gets its weakest position at a random place, with stronger
+    # bits before it and equal or stronger bits after it, so that every
+    # position of every segment is the winner of the search now and then.
+    hard = rng.getrandbits(model.HAMMING_LENGTH)
+    magnitudes = [0] * model.HAMMING_LENGTH
+    for low, high in model.segment_bounds(depth):
+        weakest = rng.randrange(low, high)
+        floor = rng.choice((0, 0, 1, 1, 2)) if weakest > low else rng.randrange(4)
+        for i in range(low, high):
+            if i < weakest:
+                magnitudes[i] = rng.randrange(floor + 1, 4)
+            elif i == weakest:
+                magnitudes[i] = floor
+            else:
+                magnitudes[i] = rng.randrange(floor, 4)
+    return hard, magnitudes
+
+
+def case_positions(builder, count=600):
+    # Unframed beats only: the first beat comes with the reset, and no low
+    # slot follows until the end.
+    llrs = []
+    for _ in range(count):
+        codewords = [search_codeword(builder.rng, builder.depth) for _ in range(model.CODEWORDS_PER_BEAT)]
+        llrs.append(model.pack_beat(codewords))
+    builder.beats(llrs, reset=True)
+    builder.idle(4)
+
+
 CASES = (
     ("workload", 101, case_workload),
     ("alternate", 102, case_alternate),
     ("aborts", 103, case_aborts),
     ("resets", 104, case_resets),
     ("lanerate", 105, case_lanerate),
+    ("positions", 106, case_positions),
 )
 
 

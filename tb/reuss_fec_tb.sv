@@ -1234,6 +1234,17 @@ module reuss_fec_tb;
     finish_pass(1'b1);
   endtask
 
+  task automatic run_positions();
+    max_cycles = 6000;
+    load_case("positions");
+    begin_run();
+    ring_idle(8);
+    play_case(HOLD_LIGHT);
+    wait_drained();
+    check_counters(1, 2);
+    finish_pass(1'b1);
+  endtask
+
   task automatic run_aborts();
     max_cycles = 6000;
     load_case("aborts");
@@ -1609,6 +1620,7 @@ module reuss_fec_tb;
       "lanerate": run_lanerate();
       "alternate": run_alternate();
       "aborts": run_aborts();
+      "positions": run_positions();
       "resets": run_resets();
       "hold_after_read": run_hold_after_read();
       "ring": run_ring();
