@@ -15,31 +15,53 @@ module event_counters (
   input  logic         invalid_beat_valid,
   input  logic         invalid0,
   input  logic         invalid1,
-  input  logic [4:0]   flagged_count,
+  input  logic [23:0]  east_flag,
+  input  logic         east_valid,
   input  logic         snapshot_strobe,
   output logic [159:0] snapshot
 );
 
   localparam int COUNTERS = 5;
+  localparam int LOW_WIDTH = 6;
 
-  logic [1:0]                clean_count;
-  logic [1:0]                invalid_count;
-  logic                      frame_complete_pending;
-  logic                      frame_abort_pending;
-  logic [1:0]                clean_pending;
-  logic [1:0]                invalid_pending;
-  logic [4:0]                flagged_pending;
-  logic [COUNTERS-1:0][31:0] increment;
-  logic [COUNTERS-1:0][31:0] count;
-  logic [COUNTERS-1:0][31:0] count_next;
-  logic [COUNTERS-1:0]       count_hold;
+  logic [1:0]                    clean_count;
+  logic [1:0]                    invalid_count;
+  logic [11:0][1:0]              flag_pair;
+  logic [5:0][2:0]               flag_quad;
+  logic [2:0][3:0]               flag_octet;
+  logic [4:0]                    flagged_count;
+  logic                          frame_complete_pending;
+  logic                          frame_abort_pending;
+  logic [1:0]                    clean_pending;
+  logic [1:0]                    invalid_pending;
+  logic [4:0]                    flagged_pending;
+  logic [COUNTERS-1:0][4:0]      increment;
+  logic [COUNTERS-1:0][31:0]     count;
+  logic [COUNTERS-1:0][31:0]     count_next;
+  logic [COUNTERS-1:0][LOW_WIDTH:0] low_sum;
+  logic [COUNTERS-1:0]           count_hold;
 
-  // Increments
-  // The flag count arrives late in its cycle from the east port logic, so it
-  // is registered before the 32-bit adders.
+  // Event counts
   assign clean_count = clean_write ? 2'(clean_flags[0]) + 2'(clean_flags[1]) + 2'(clean_flags[2]) : 2'd0;
   assign invalid_count = invalid_beat_valid ? 2'(invalid0) + 2'(invalid1) : 2'd0;
 
+  // Flagged symbols of the beat on the east port
+  for (genvar p = 0; p < 12; p++) begin : g_flag_pair
+    assign flag_pair[p] = 2'(east_flag[2*p]) + 2'(east_flag[2*p+1]);
+  end
+
+  for (genvar q = 0; q < 6; q++) begin : g_flag_quad
+    assign flag_quad[q] = 3'(flag_pair[2*q]) + 3'(flag_pair[2*q+1]);
+  end
+
+  for (genvar o = 0; o < 3; o++) begin : g_flag_octet
+    assign flag_octet[o] = 4'(flag_quad[2*o]) + 4'(flag_quad[2*o+1]);
+  end
+
+  assign flagged_count = 5'(flag_octet[0]) + 5'(flag_octet[1]) + 5'(flag_octet[2]);
+
+  // Increment registers
+  // east_valid is low in held cycles, so the east port beat is counted once.
   always_ff @(posedge clk) begin
     if (rst || hold) begin
       frame_complete_pending <= 1'b0;
@@ -52,19 +74,29 @@ module event_counters (
       frame_abort_pending <= frame_abort;
       clean_pending <= clean_count;
       invalid_pending <= invalid_count;
-      flagged_pending <= flagged_count;
+      flagged_pending <= east_valid ? flagged_count : 5'd0;
     end
   end
 
-  assign increment[0] = 32'(frame_complete_pending);
-  assign increment[1] = 32'(frame_abort_pending);
-  assign increment[2] = 32'(clean_pending);
-  assign increment[3] = 32'(invalid_pending);
-  assign increment[4] = 32'(flagged_pending);
+  assign increment[0] = 5'(frame_complete_pending);
+  assign increment[1] = 5'(frame_abort_pending);
+  assign increment[2] = 5'(clean_pending);
+  assign increment[3] = 5'(invalid_pending);
+  assign increment[4] = flagged_pending;
 
   // Counters
+  // The increment is added to the low bits only. The carry out of them
+  // toggles each higher bit whose lower neighbours are all ones, found by
+  // reduction trees that do not wait for the carry.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    assign count_next[i] = count[i] + increment[i];
+    assign low_sum[i] = {1'b0, count[i][LOW_WIDTH-1:0]} + (LOW_WIDTH + 1)'(increment[i]);
+    assign count_next[i][LOW_WIDTH-1:0] = low_sum[i][LOW_WIDTH-1:0];
+    assign count_next[i][LOW_WIDTH] = count[i][LOW_WIDTH] ^ low_sum[i][LOW_WIDTH];
+
+    for (genvar j = LOW_WIDTH + 1; j < 32; j++) begin : g_high
+      assign count_next[i][j] = count[i][j] ^ (low_sum[i][LOW_WIDTH] & (&count[i][j-1:LOW_WIDTH]));
+    end
+
     assign count_hold[i] = ~|increment[i];
 
     pipe_register #(

@@ -82,7 +82,6 @@ module reuss_fec (
   logic               pass2_valid;
   logic [127:0]       pass2_decision1;
   logic [255:0]       pass2_reliability1;
-  logic [4:0]         flagged_count;
 
   logic [159:0]       snapshot_counts;
   logic [7:0]         access_address;
@@ -313,7 +312,7 @@ module reuss_fec (
     .east_data    (east_data),
     .east_flag    (east_flag),
     .east_valid   (east_valid),
-    .flagged_count(flagged_count)
+    .flagged_count()
   );
 
   // Counters
@@ -329,7 +328,8 @@ module reuss_fec (
     .invalid_beat_valid(pass1_valid),
     .invalid0          (pass1_invalid0),
     .invalid1          (pass1_invalid1),
-    .flagged_count     (flagged_count),
+    .east_flag         (east_flag),
+    .east_valid        (east_valid),
     .snapshot_strobe   (snapshot_strobe),
     .snapshot          (snapshot_counts)
   );

@@ -29,6 +29,7 @@ module ring_registers (
   localparam logic [2:0] THRESHOLD_RESET = 3'd2;
 
   logic [2:0]          threshold;
+  logic                snapshot_write;
   logic                snapshot_busy;
   logic                snapshot_requested;
   logic [19:0][7:0]    counter_copy;
@@ -56,14 +57,15 @@ module ring_registers (
   // Snapshot request
   // A write while busy is merged with the pending request. Busy clears when
   // the crossing is ready again after taking the request.
-  assign snapshot_start = snapshot_busy & ~snapshot_requested;
+  assign snapshot_write = access_write & (access_address == ADDRESS_SNAPSHOT) & access_write_data[0];
+  assign snapshot_start = (snapshot_busy | snapshot_write) & ~snapshot_requested;
 
   always_ff @(posedge ring_clk) begin
     if (rst) begin
       snapshot_busy <= 1'b0;
       snapshot_requested <= 1'b0;
     end else begin
-      if (access_write && access_address == ADDRESS_SNAPSHOT && access_write_data[0]) begin
+      if (snapshot_write) begin
         snapshot_busy <= 1'b1;
       end
       if (snapshot_start && snapshot_ready) begin
