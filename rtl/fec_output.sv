@@ -12,8 +12,7 @@ module fec_output (
   input  logic [2:0]   threshold,
   output logic [239:0] east_data,
   output logic [23:0]  east_flag,
-  output logic         east_valid,
-  output logic [4:0]   flagged_count
+  output logic         east_valid
 );
 
   localparam int SYMBOLS = 24;
@@ -69,26 +68,5 @@ module fec_output (
   end
 
   assign east_valid = valid_85 & ~hold;
-
-  // Flag count of the loading beat
-  // Summed as a balanced tree, because the counter adds the result within
-  // the same cycle.
-  logic [11:0][1:0] pair_count;
-  logic [5:0][2:0]  quad_count;
-  logic [2:0][3:0]  octet_count;
-
-  for (genvar p = 0; p < 12; p++) begin : g_pair
-    assign pair_count[p] = 2'(flag_next[2*p]) + 2'(flag_next[2*p+1]);
-  end
-
-  for (genvar q = 0; q < 6; q++) begin : g_quad
-    assign quad_count[q] = 3'(pair_count[2*q]) + 3'(pair_count[2*q+1]);
-  end
-
-  for (genvar o = 0; o < 3; o++) begin : g_octet
-    assign octet_count[o] = 4'(quad_count[2*o]) + 4'(quad_count[2*o+1]);
-  end
-
-  assign flagged_count = 5'(octet_count[0]) + 5'(octet_count[1]) + 5'(octet_count[2]);
 
 endmodule

@@ -311,8 +311,7 @@ module reuss_fec (
     .threshold    (threshold),
     .east_data    (east_data),
     .east_flag    (east_flag),
-    .east_valid   (east_valid),
-    .flagged_count()
+    .east_valid   (east_valid)
   );
 
   // Counters
