@@ -1,0 +1,92 @@
+# Reuss-FEC implementation on ASAP7 with OpenROAD-flow-scripts
+
+BUILD ?= build/reuss_fec
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+WORK_HOME := $(abspath $(BUILD))
+SOURCE := $(WORK_HOME)/source
+RESULTS := $(WORK_HOME)/results/asap7/reuss_fec/base
+
+# The platform's list stands only on make's command line, so it is repeated
+# here. DFFHQx4 is added because it has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# The flow reads a copy of the sources that changes only with their content,
+# so a stage is rebuilt when one of its inputs differs, not when it is touched.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(SOURCE)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: all synth outline floorplan place cts ci-place check-floorplan image sources clean
+
+all: place
+
+sources:
+	@mkdir -p $(SOURCE)
+	@rsync -r --checksum --delete rtl flow constraints scripts $(SOURCE)/
+
+synth: sources
+	$(ORFS) synth
+
+outline: synth
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
+
+floorplan: sources
+	$(ORFS) floorplan
+
+place: sources
+	$(ORFS) place
+
+cts: sources
+	$(ORFS) cts
+
+# Synthesis, floorplan and global placement, held to the constraints and the plan
+ci-place: sources
+	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+
+check-floorplan: sources
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		PLACED_ODB=$(RESULTS)/3_place.odb
+
+image: sources
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/image.tcl RUN_LOG_NAME_STEM=image \
+		PLACED_ODB=$(RESULTS)/3_3_place_gp.odb IMAGE=$(WORK_HOME)/placed.png
+
+clean:
+	rm -rf $(WORK_HOME)
+
+# Landing checks: the model, the bench and its mutants, the flow through
+# global placement with its checks, and the constraints on the placed design
+SIGNOFF_CONFIG = signoff/reuss_fec.toml
+CHECKS = $(BUILD)/checks
+
+.PHONY: ci ci-model ci-bench ci-early ci-xprop signoff
+
+ci:
+	@mkdir -p $(CHECKS)
+	@passed=0; failed=0; \
+	for step in ci-model ci-bench ci-xprop ci-place ci-early; do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "== $$step passed"; \
+		else failed=$$((failed+1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 tests/test_model.py
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/bench -j $(NUM_CORES)
+
+ci-xprop:
+	scripts/xprop_check.sh $(CHECKS)/xprop
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(CHECKS)/early -j $(NUM_CORES)

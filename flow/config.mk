@@ -1,0 +1,74 @@
+# Reuss-FEC on ASAP7, OpenROAD-flow-scripts settings by stage
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = reuss_fec
+export DESIGN_NICKNAME = reuss_fec
+export PLATFORM = asap7
+
+# Design
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(FUNC_SDC)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Cells
+# The first Vt gives the flops, clock gates and clock buffers.
+export ASAP7_USE_VT = LVT SLVT RVT
+
+# Synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+
+# The stock adder map (FAx1, HAxp5) and Yosys' own ABC pass give slow
+# arithmetic at this clock, so the flow's timing-driven ABC maps everything.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Floorplan
+# The outline comes from the first synthesis (make outline): 7,079 um2 of
+# cells and 9,337 um2 of macros give (7,079 * 1.10 + 9,337) / 0.52 = 32,931
+# um2 of core at 2:3, with four rows of margin to the die edge.
+export CORE_AREA = 1.080 1.080 223.344 149.310
+export DIE_AREA = 0 0 224.424 150.390
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# Placement
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# The stock repair after the tree runs before the constraints can see the
+# tree, so repair moves to the hook.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# Hold inside the block reads a few ps worse in flat timing at the top.
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Stages rebuilt when a hook that the stock rules do not list has changed
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(POST_FLOORPLAN_TCL) $(LAYER_PARASITICS_FILE)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
