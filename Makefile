@@ -56,7 +56,7 @@ check-floorplan: sources
 
 image: sources
 	$(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/image.tcl RUN_LOG_NAME_STEM=image \
-		PLACED_ODB=$(RESULTS)/3_3_place_gp.odb IMAGE=$(WORK_HOME)/placed.png
+		PLACED_ODB=$(RESULTS)/3_place.odb IMAGE=$(WORK_HOME)/placed.png IMAGE_RESOLUTION=0.3
 
 clean:
 	rm -rf $(WORK_HOME)

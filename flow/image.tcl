@@ -19,5 +19,5 @@ gui::show {
     }
     gui::clear_selections
     gui::fit
-    save_image -resolution 0.15 $::env(IMAGE)
+    save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
 } false
