@@ -83,10 +83,16 @@ ci-model:
 	python3 tests/test_model.py
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/bench -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECKS)/bench -j $(NUM_CORES)
 
 ci-xprop:
 	scripts/xprop_check.sh $(CHECKS)/xprop
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(CHECKS)/early -j $(NUM_CORES)
+
+# Whole flow as far as it reaches, then the full sign-off run and the own
+# checks; the run's misses stand in signoff/pending
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(NUM_CORES)
+	scripts/xprop_check.sh $(CHECKS)/xprop

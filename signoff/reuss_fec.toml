@@ -30,3 +30,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "fec_pkg"
+reason = "the package's functions only build constant tables and segment bounds at elaboration, so no simulation cycle runs them"
