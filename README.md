@@ -11,36 +11,48 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 
 ![Placed design](runs/placed.png)
 
-The picture shows the placed design of the run named in the table below:
-the codeword-0 macros in the north row, the codeword-1 macros in the south
-row, and the logic around them.
+The placed design (run place-2), flops coloured by unit: the codeword-0
+macros stand in the north row and the codeword-1 macros in the south row,
+with the input stage and pass 1 to the west, the syndrome unit, record and
+update in the corridor between the rows, and pass 2 and the east port
+flops to the east.
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT. Placement figures are from the
-flow run recorded in `runs/` as FLOW_RUN; function figures from
-`signoff run signoff/reuss_fec.toml --only lock,design,bench`.
+Function figures come from `signoff run signoff/reuss_fec.toml --only
+lock,design,bench,coverage,mutants` at commit 7bfa947 and later. Global
+placement figures come from `make ci` on a clean checkout of commit
+7bfa947; detailed placement figures from run place-2 (`runs/place.rst`) on
+the same flow files. No clock tree is built yet, so every timing figure is
+with ideal clocks.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Throughput | 2 Hamming codewords per enabled cycle | 2.0 (bench, run `workload`) | met |
-| Latency | fixed, at most 100 enabled cycles | 85 for every beat of every run | met |
-| Bit-exact against the model | all runs | 12 of 12 runs pass | met |
-| Compute clock | 0.889 ns at SS, 5% OCV, 27 ps uncertainty | PLACED_WNS | open |
-| Hold | at FF, 8 ps uncertainty | not yet measured after the tree | open |
-| Ring clock, scan shift | 10 ns | PLACED_RING | open until routed |
-| Utilization, outline | 52%, height to width 2:3 | UTIL | met at the floorplan |
-| Cells | about 50,000 placed | CELLS | see below |
-| SLVT share | at most 28% of logic instances | not yet measured | open |
-| Skew | 80 ps; port registers 30 ps from the mean | no clock tree yet | open |
-| IR drop | 3% a rail, 3 mW a macro | no routed design yet | open |
+| Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`) | met |
+| Latency | fixed, at most 100 enabled cycles | 85 for every beat of all 12 runs | met |
+| Bit-exact against the model | every east output in every cycle | 12 of 12 runs pass | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; both mutant bars passed | met |
+| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst slack +127 ps at global placement, +119 ps at detailed placement | met before the tree only |
+| Hold | at FF, 8 ps uncertainty | -11.9 ps before the tree, not repaired | open |
+| Ring clock, scan shift | 10 ns | worst ring_clk slack +5.6 ns at global placement | open until routed |
+| Utilization, outline | 52% to start, height to width 2:3 | 53.1% at the floorplan after the scan swap; core 222.264 x 148.230 um | near |
+| Cells | about 50,000 placed | 46,019 synthesized, 48,245 placed, before the tree | on plan |
+| SLVT share | at most 28% of logic instances | 5.0% at placement | met before the tree |
+| Skew | 80 ps; port registers 30 ps from the mean | stock tree 250 ps (run cts-1) | open |
+| IR drop | 3% a rail, 3 mW a macro | not run | open |
 | Sign-off | SIGNOFF PASS at SS and FF | not run in full | open |
 
-The design is **not signed off**. The RTL, the model and the bench are
-complete and pass, and the flow runs through global placement. Clock tree,
-routing, the full sign-off run, the own sign-off scripts (scan shift
-simulation, four-state simulation, SLVT share, skew) and the hand-off views
-are still open; `signoff/pending` lists each miss with its figure.
+The design is **not signed off**. The specification, the model, the RTL
+and the bench are complete and pass, and the flow runs through detailed
+placement with its floorplan, pin, macro, grid and scan hooks. The clock
+tree, routing, the full sign-off run, the scan shift simulation, the SLVT
+and skew scripts, and the hand-off views are still open; `signoff/pending`
+lists each check that a full run cannot pass yet. Of the drawn mutants,
+six survive while both bars pass: three in the weakest-position search of
+pass 1 and of the update, whose results reach the outputs only through
+the clean flags of framed data; one that inverts a bit of an S0 partial
+sum, which cancels over the 68 beats of a frame; and two in the
+crossings' recovery from a reset.
 
 ## Layout of the repository
 
@@ -68,9 +80,9 @@ sign-off. Only SIGNOFF PASS from that command counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command, run by `.ci/run`: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus check, the flow through global placement with its constraint, macro, supply and floorplan checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/reuss_fec` |
-| `make signoff` | the whole flow and the full sign-off run |
+| `make signoff` | the flow as far as it reaches (now placement), the full sign-off run and the own checks |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
 `build/` is a build folder and is not committed; a clean checkout rebuilds
