@@ -66,12 +66,12 @@ clean:
 SIGNOFF_CONFIG = signoff/reuss_fec.toml
 CHECKS = $(BUILD)/checks
 
-.PHONY: ci ci-model ci-bench ci-early ci-xprop signoff
+.PHONY: ci ci-model ci-bench ci-early ci-xprop ci-scan check-vt signoff
 
 ci:
 	@mkdir -p $(CHECKS)
 	@passed=0; failed=0; \
-	for step in ci-model ci-bench ci-xprop ci-place ci-early; do \
+	for step in ci-model ci-bench ci-xprop ci-place ci-early ci-scan; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "== $$step passed"; \
 		else failed=$$((failed+1)); echo "== $$step FAILED"; fi; \
@@ -91,8 +91,17 @@ ci-xprop:
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(CHECKS)/early -j $(NUM_CORES)
 
+# Chains are stitched after global placement, so they can be shifted there
+ci-scan:
+	scripts/scan_shift_check.sh $(RESULTS)/3_3_place_gp.odb $(abspath $(CHECKS))/scan
+
+check-vt:
+	DATABASE=$(RESULTS)/3_place.odb openroad -exit -no_init scripts/check_vt_mix.tcl
+
 # Whole flow as far as it reaches, then the full sign-off run and the own
 # checks; the run's misses stand in signoff/pending
 signoff: place
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(NUM_CORES)
 	scripts/xprop_check.sh $(CHECKS)/xprop
+	scripts/scan_shift_check.sh $(RESULTS)/3_place.odb $(abspath $(CHECKS))/scan
+	$(MAKE) --no-print-directory check-vt
