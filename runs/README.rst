@@ -48,3 +48,30 @@ beside this one.
      - not recorded
 
 Cell counts leave out the six macros, taps and fill.
+
+Own checks
+==========
+
+These cover what the sign-off command does not measure. Each was seen to
+fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on place-2
+     - Bad input that made it fail
+   * - ``scripts/scan_shift_check.sh``
+     - 16 clk chains of 868 or 869 flops, ring chain of 206, every chain
+       shifts a random pattern inverted at each flop
+     - one scan input tied low: chain 13 never follows its input
+   * - ``scripts/check_vt_mix.tcl``
+     - 48,245 logic instances, 2,419 SLVT (5.0%), 18,151 LVT, 27,675 RVT
+     - every cell swapped to SLVT: 100%, fails
+   * - ``scripts/xprop_check.sh`` (RTL)
+     - no unknown control output over 320 cycles after both resets
+     - no reset applied: 81 cycles with unknown outputs
+   * - ``scripts/check_floorplan.tcl``
+     - clean: 53.1% at the floorplan, 2:3 outline, macro rows and
+       orientation, pins by edge and layer, 17 chains
+     - a macro turned R180 and a scan input cut: 186 problems

@@ -37,7 +37,9 @@ with ideal clocks.
 | Ring clock, scan shift | 10 ns | worst ring_clk slack +5.6 ns at global placement | open until routed |
 | Utilization, outline | 52% to start, height to width 2:3 | 53.1% at the floorplan after the scan swap; core 222.264 x 148.230 um | near |
 | Cells | about 50,000 placed | 46,019 synthesized, 48,245 placed, before the tree | on plan |
-| SLVT share | at most 28% of logic instances | 5.0% at placement | met before the tree |
+| SLVT share | at most 28% of logic instances | 5.0% at placement (`make check-vt`) | met before the tree |
+| Scan shift simulation | every chain shifts | 16 clk chains of 868 or 869 flops and the ring chain of 206 shift, inverting at each flop | met at placement |
+| Four-state simulation | no control output unknown after reset | none unknown over 320 cycles | met |
 | Skew | 80 ps; port registers 30 ps from the mean | stock tree 250 ps (run cts-1) | open |
 | IR drop | 3% a rail, 3 mW a macro | not run | open |
 | Sign-off | SIGNOFF PASS at SS and FF | not run in full | open |
@@ -45,8 +47,8 @@ with ideal clocks.
 The design is **not signed off**. The specification, the model, the RTL
 and the bench are complete and pass, and the flow runs through detailed
 placement with its floorplan, pin, macro, grid and scan hooks. The clock
-tree, routing, the full sign-off run, the scan shift simulation, the SLVT
-and skew scripts, and the hand-off views are still open; `signoff/pending`
+tree, routing, the full sign-off run, the skew script and the hand-off
+views are still open; `signoff/pending`
 lists each check that a full run cannot pass yet. Of the drawn mutants,
 six survive while both bars pass: three in the weakest-position search of
 pass 1 and of the update, whose results reach the outputs only through
@@ -80,7 +82,7 @@ sign-off. Only SIGNOFF PASS from that command counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus check, the flow through global placement with its constraint, macro, supply and floorplan checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command, run by `.ci/run`: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus check, the flow through global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the placed database, and the scan shift simulation of the stitched netlist |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/reuss_fec` |
 | `make signoff` | the flow as far as it reaches (now placement), the full sign-off run and the own checks |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
