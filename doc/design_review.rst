@@ -68,8 +68,9 @@ runs are named by their ``+test`` argument.
      - moderate
      - East port flops are reset and load zeros for an invalid beat; a
        held cycle shows the frozen beat with ``east_valid`` low.
-     - every run checks the east port in every cycle; gate-level runs
-       from random and all-ones starts
+     - every run checks the east port in every cycle; the four-state
+       check; gate-level runs from random and all-ones starts (open: no
+       final netlist yet)
    * - R7
      - ``rst_n`` alone after a threshold write returns the ``clk`` copy
        to its reset value with no transfer to follow.
@@ -93,6 +94,7 @@ runs are named by their ``+test`` argument.
      - The branch is sized at FF for at least 45 ps of advance, and the
        SRAM write setup at SS is rechecked with it.
      - clock tree run at FF: hold slack and hold cells on SRAM inputs
+       (open: the clock tree is not yet built)
    * - R10
      - An 80 ps skew target lets port registers sit 45 to 55 ps from
        the mean arrival, beyond sign-off's 44 ps window.
@@ -100,6 +102,7 @@ runs are named by their ``+test`` argument.
      - Port registers are held to 30 ps of the mean at each corner, and
        the ungated hold copies are balanced to the gated depth.
      - own skew script after the tree; port skew of the sign-off run
+       (open: the clock tree is not yet built)
    * - R11
      - The size table left out the read capture, half the staging, the
        pass-2 magnitudes and the counter snapshots.
@@ -108,6 +111,7 @@ runs are named by their ``+test`` argument.
        registers); the outline and the Chase depth come from the first
        synthesis.
      - cell and flop counts of the first synthesis in the run records
+       (46,019 cells and 14,100 flops synthesized, 48,245 cells placed)
    * - S1
      - ``rst_n`` pulsed in mid-traffic: the block starts a frame at
        whatever beat follows the reset, so every later frame spans two
