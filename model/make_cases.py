@@ -319,28 +319,70 @@ def case_lanerate(builder):
     case_workload(builder, plans=((CLEAN, UNCLEAN, CLEAN), (CLEAN, CLEAN, CLEAN), (UNCLEAN, CLEAN, UNCLEAN), (UNCLEAN, UNCLEAN, CLEAN)))
 
 
-def search_codeword(rng, depth):
-    # Each segment gets its weakest position at a random place, with stronger
-    # bits before it and equal or stronger bits after it, so that every
-    # position of every segment is the winner of the search now and then.
-    hard = rng.getrandbits(model.HAMMING_LENGTH)
+def search_magnitudes(rng, depth, weakest_of):
+    # Each segment gets its weakest position where weakest_of says, with
+    # stronger bits before it and equal or stronger bits after it.
     magnitudes = [0] * model.HAMMING_LENGTH
-    for low, high in model.segment_bounds(depth):
-        weakest = rng.randrange(low, high)
-        floor = rng.choice((0, 0, 1, 1, 2)) if weakest > low else rng.randrange(4)
+    weakest = []
+    for k, (low, high) in enumerate(model.segment_bounds(depth)):
+        position = low + weakest_of(k, high - low)
+        floor = 0 if rng.random() < 0.7 else 1
         for i in range(low, high):
-            if i < weakest:
+            if i < position:
                 magnitudes[i] = rng.randrange(floor + 1, 4)
-            elif i == weakest:
+            elif i == position:
                 magnitudes[i] = floor
             else:
                 magnitudes[i] = rng.randrange(floor, 4)
+        weakest.append(position)
+    return magnitudes, weakest
+
+
+def search_codeword(rng, depth):
+    hard = rng.getrandbits(model.HAMMING_LENGTH)
+    magnitudes, _ = search_magnitudes(rng, depth, lambda k, size: rng.randrange(size))
     return hard, magnitudes
 
 
-def case_positions(builder, count=600):
-    # Unframed beats only: the first beat comes with the reset, and no low
-    # slot follows until the end.
+def search_frame_beats(builder, turn):
+    # Errors sit on every weakest position and on one more bit, which the
+    # odd-parity patterns correct. The weakest positions walk through every
+    # position of every segment, so pass 1 keeps the frame clean only if its
+    # search finds each of them: with one of them wrong, two errors are left.
+    rng = builder.rng
+    llrs = []
+    for beat in make_frame_words(rng):
+        codewords = []
+        for c, word in enumerate(beat):
+            def walk(k, size):
+                return (turn + 13 * k + 17 * c) % size
+            for _ in range(ATTEMPTS):
+                magnitudes, weakest = search_magnitudes(rng, builder.depth, walk)
+                extra = rng.choice([i for i in range(model.HAMMING_LENGTH) if i not in weakest])
+                hard = word ^ (1 << extra)
+                for position in weakest:
+                    hard ^= 1 << position
+                if model.chase_decode(hard, magnitudes, builder.depth).decision == word:
+                    break
+            else:
+                builder.fallbacks.append("search")
+                hard, magnitudes = word, channel_magnitudes(rng)
+            codewords.append((hard, magnitudes))
+        llrs.append(model.pack_beat(codewords))
+        turn += 1
+    return llrs, turn
+
+
+def case_positions(builder, frames=5, count=400):
+    builder.idle(reset=True)
+    turn = 0
+    for _ in range(frames):
+        builder.plans.append((CLEAN, CLEAN, CLEAN))
+        llrs, turn = search_frame_beats(builder, turn)
+        builder.beats(llrs)
+
+    # Random words after a reset stay unaligned and reach pass 2's search at
+    # every position
     llrs = []
     for _ in range(count):
         codewords = [search_codeword(builder.rng, builder.depth) for _ in range(model.CODEWORDS_PER_BEAT)]

@@ -50,11 +50,10 @@ placement with its floorplan, pin, macro, grid and scan hooks. The clock
 tree, routing, the full sign-off run, the skew script and the hand-off
 views are still open; `signoff/pending`
 lists each check that a full run cannot pass yet. Of the drawn mutants,
-six survive while both bars pass: three in the weakest-position search of
-pass 1 and of the update, whose results reach the outputs only through
-the clean flags of framed data; one that inverts a bit of an S0 partial
-sum, which cancels over the 68 beats of a frame; and two in the
-crossings' recovery from a reset.
+three survive while both bars pass: one inverts a bit of an S0 partial
+sum, which cancels over the 68 beats of a frame and so changes no output,
+and two sit in the crossings' recovery from a reset, which no bench run
+reaches yet.
 
 ## Layout of the repository
 
