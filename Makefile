@@ -95,13 +95,30 @@ ci-early:
 ci-scan:
 	scripts/scan_shift_check.sh $(RESULTS)/3_3_place_gp.odb $(abspath $(CHECKS))/scan
 
+VT_ODB ?= $(RESULTS)/5_1_grt.odb
+
 check-vt:
-	DATABASE=$(RESULTS)/3_place.odb openroad -exit -no_init scripts/check_vt_mix.tcl
+	DATABASE=$(VT_ODB) openroad -exit -no_init scripts/check_vt_mix.tcl
 
 # Whole flow as far as it reaches, then the full sign-off run and the own
 # checks; the run's misses stand in signoff/pending
-signoff: place
+signoff: grt
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(NUM_CORES)
 	scripts/xprop_check.sh $(CHECKS)/xprop
 	scripts/scan_shift_check.sh $(RESULTS)/3_place.odb $(abspath $(CHECKS))/scan
 	$(MAKE) --no-print-directory check-vt
+	$(MAKE) --no-print-directory clock-skew
+
+# Global route, and the clock tree held to its targets at SS and FF
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+
+.PHONY: grt clock-skew
+
+grt: sources
+	$(ORFS) grt
+
+clock-skew: sources
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_slow \
+		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_fast \
+		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_CORNER=fast

@@ -46,8 +46,27 @@ beside this one.
      - not routed
      - about 59,000 with 11,219 hold buffers
      - not recorded
+   * - cts-2
+     - clock tree with SRAM branch and gate balance, repair
+     - 0 (worst slack +15.3)
+     - 0
+     - +9.9
+     - not routed
+     - not routed
+     - about 60,700 with 8,905 hold buffers
+     - not recorded
+   * - grt-1
+     - global route
+     - 0 (worst slack +7.2)
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 61,012
+     - not recorded
 
-Cell counts leave out the six macros, taps and fill.
+Cell counts leave out the six macros, taps and fill. Runs cts-2 and grt-1
+used six threads.
 
 Own checks
 ==========
@@ -71,6 +90,11 @@ fail once on a bad input.
    * - ``scripts/xprop_check.sh`` (RTL)
      - no unknown control output over 320 cycles after both resets
      - no reset applied: 81 cycles with unknown outputs
+   * - ``scripts/clock_skew.tcl``
+     - at global route: skew 74.8 ps at SS and 65.3 ps at FF, port
+       registers within 11.3 ps of the mean, SRAM clocks 46 to 78 ps
+       ahead at FF, no hold cell on SRAM inputs
+     - the stock tree: six SRAMs less than 10 ps ahead at FF
    * - ``scripts/check_floorplan.tcl``
      - clean: 53.1% at the floorplan, 2:3 outline, macro rows and
        orientation, pins by edge and layer, 17 chains

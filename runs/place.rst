@@ -58,8 +58,9 @@ into the correction magnitude lookup of stage 2 (705.8 ps of 824.5 ps
 required). Hold before the tree is -11.9 ps and is left to the repair
 after the tree. SLVT cells are 2,419 of 48,245 (5.0%).
 
-The picture in ``placed.png`` shows the placed design with flops coloured
-by unit: the input stage on the west edge, the pass-1 decoders beside it
+The picture in ``global_route.png`` shows the design at global route,
+which looks as it did placed, with flops coloured by unit. The input
+stage lies on the west edge, the pass-1 decoders beside it
 north and south, the buffer's staging and capture rows along the macro
 rows, the syndrome unit, record and update in the corridor, and pass 2
 and the east port flops on the east side.
@@ -67,9 +68,7 @@ and the east port flops on the east side.
 What is open
 ============
 
-The stock clock tree (cts-1) gave 250 ps of skew, because the tree
-builder balances the 238 clock gates apart from the ungated flops; hold
+The stock clock tree (cts-1) was first read as 250 ps of skew; hold
 repair then stopped at its buffer limit (RSZ-0060) after 11,219 buffers
-with 6,680 endpoints still failing. The clock structure of the plan (an
-early branch for the macro clock pins, balanced gated and free branches)
-is the next step. Nothing was routed, and IR drop was not run.
+with 6,680 endpoints still failing. The record of the clock tree runs
+gives the cause and the fix.

@@ -1,0 +1,160 @@
+# Clock tree of clk in CLOCK_ODB against the specification's targets, at CLOCK_CORNER
+set skew_limit 80.0
+set port_limit 30.0
+set advance_limit 45.0
+set hold_cell_limit 0
+
+set corner $::env(CLOCK_CORNER)
+set corner_name [dict get {slow SS fast FF} $corner]
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+}
+read_db $::env(CLOCK_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+report_worst_slack -max
+report_worst_slack -min
+
+set misses {}
+proc miss {text} {
+    lappend ::misses $text
+    puts "MISS $text"
+}
+
+# Latency of a clock pin, midway between early and late
+proc latency {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+        error "[get_full_name $pin] has no clock arrival"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Registers of clk
+set macros [get_cells -filter "ref_name == fakeram7_64x256"]
+if {[llength $macros] == 0} {
+    puts "MISS no SRAM macro found"
+    exit 1
+}
+set latencies {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {$cell ni $macros} {
+        dict set latencies [get_full_name $cell] [latency $pin]
+    }
+}
+if {[dict size $latencies] == 0} {
+    puts "MISS no register is clocked by clk"
+    exit 1
+}
+set values [dict values $latencies]
+set earliest [tcl::mathfunc::min {*}$values]
+set latest [tcl::mathfunc::max {*}$values]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set skew [expr {$latest - $earliest}]
+puts [format "%s registers %d: latency %.1f to %.1f ps, mean %.1f, skew %.1f ps (target %.0f)" \
+    $corner_name [llength $values] $earliest $latest $mean $skew $skew_limit]
+if {$skew > $skew_limit} {
+    miss [format "%s skew %.1f ps over %.0f" $corner_name $skew $skew_limit]
+}
+
+# Port registers
+# Those taking the west inputs and those driving the east outputs
+set west_inputs [get_ports {west_llr[*] west_valid west_hold}]
+set east_outputs [get_ports {east_data[*] east_flag[*] east_valid}]
+set port_cells {}
+foreach path [find_timing_paths -from $west_inputs -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_cells [get_cells -of_objects [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to $east_outputs -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_cells [get_cells -of_objects [get_property $path startpoint]]
+}
+set port_registers {}
+foreach cell $port_cells {
+    set name [get_full_name $cell]
+    if {[dict exists $latencies $name]} {
+        dict set port_registers $name [expr {[dict get $latencies $name] - $mean}]
+    }
+}
+if {[dict size $port_registers] == 0} {
+    puts "MISS no port register found"
+    exit 1
+}
+set offsets [dict values $port_registers]
+set farthest 0.0
+foreach {name offset} $port_registers {
+    if {abs($offset) > abs($farthest)} {
+        set farthest $offset
+        set farthest_name $name
+    }
+}
+puts [format "%s port registers %d: %.1f to %+.1f ps from the mean, farthest %s (target %.0f)" \
+    $corner_name [dict size $port_registers] [tcl::mathfunc::min {*}$offsets] \
+    [tcl::mathfunc::max {*}$offsets] $farthest_name $port_limit]
+foreach {name offset} $port_registers {
+    if {abs($offset) > $port_limit} {
+        miss [format "%s port register %s %+.1f ps from the mean" $corner_name $name $offset]
+    }
+}
+
+# SRAM clock advance
+foreach macro $macros {
+    set name [get_full_name $macro]
+    set advance [expr {$mean - [latency [get_pins $name/clk]]}]
+    puts [format "%s SRAM %s: clock %.1f ps ahead of the mean (target %.0f)" \
+        $corner_name $name $advance $advance_limit]
+    if {$advance < $advance_limit} {
+        miss [format "%s SRAM %s only %.1f ps ahead" $corner_name $name $advance]
+    }
+}
+
+# Hold cells on SRAM inputs
+# Hold repair names its delay cells hold<N> and puts them in series ahead of
+# the pin, so each input is followed back through them.
+set sram_inputs 0
+set hold_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "clk"} {
+            continue
+        }
+        incr sram_inputs
+        set net [$pin getNet]
+        while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+            set cell [$driver getInst]
+            if {![string match hold* [$cell getName]]} {
+                break
+            }
+            dict set hold_cells [$cell getName] 1
+            set net NULL
+            foreach term [$cell getITerms] {
+                if {[$term isInputSignal]} {
+                    set net [$term getNet]
+                }
+            }
+        }
+    }
+}
+puts [format "%s hold cells on %d SRAM inputs: %d (target %d)" \
+    $corner_name $sram_inputs [dict size $hold_cells] $hold_cell_limit]
+if {[dict size $hold_cells] > $hold_cell_limit} {
+    miss "$corner_name [dict size $hold_cells] hold cells on SRAM inputs"
+}
+
+if {[llength $misses]} {
+    puts "clock check at $corner_name: [llength $misses] misses"
+    exit 1
+}
+puts "clock check at $corner_name: met"
