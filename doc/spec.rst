@@ -302,9 +302,10 @@ Counters
 --------
 
 The ``clk`` domain keeps five 32-bit counters that wrap around: complete
-frames, aborted frames, clean RS codewords, invalid codewords (hard
-decision invalid, counted in pass 1) of valid beats, and flagged symbols of valid beats on the east port. A
-snapshot copies them into hold registers that the ring reads.
+frames, aborted frames, clean RS codewords, invalid codewords of valid
+beats (hard decision invalid, counted in pass 1), and flagged symbols of
+valid beats on the east port. A snapshot copies them into hold registers
+that the ring reads.
 
 Clocks, resets and modes
 ========================
