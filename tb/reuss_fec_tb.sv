@@ -818,7 +818,7 @@ module reuss_fec_tb;
     end
   end
 
-  // segment helpers
+  // segment playback
 
   function automatic segment_t make_segment(input int first, input int last, input int traffic_hold_mode);
     segment_t value;
