@@ -2,10 +2,11 @@
 Reuss-FEC design review findings
 ===================================
 
-The plan was reviewed against the requirements before design work, by
-working concrete cases through it, and again later by a second reading
-of the plan. Each row gives the failing case that was shown, its
-severity, the fix, and the bench run or flow run that covers it. Bench
+The table lists the faults found in the plan by working concrete cases
+through it, first before design work (R rows) and then in a second
+reading of the plan (S rows; S4 came up while the model was written).
+Each row gives the failing case, its severity, the fix, and the bench
+run or flow run that covers it. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
