@@ -6,8 +6,8 @@ The table lists the faults found in the plan by working concrete cases
 through it, first before design work (R rows) and then in a second
 reading of the plan (S rows; S4 came up while the model was written).
 Each row gives the failing case, its severity, the fix, and the bench
-run or flow run that covers it. Bench
-runs are named by their ``+test`` argument.
+run or flow run that covers it. Bench runs are named by their ``+test``
+argument.
 
 .. list-table::
    :header-rows: 1
