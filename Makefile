@@ -50,9 +50,11 @@ ci-place: sources
 	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
 
+FLOORPLAN_ODB ?= $(RESULTS)/3_place.odb
+
 check-floorplan: sources
 	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		PLACED_ODB=$(RESULTS)/3_place.odb
+		PLACED_ODB=$(abspath $(FLOORPLAN_ODB))
 
 image: sources
 	$(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/image.tcl RUN_LOG_NAME_STEM=image \
@@ -100,22 +102,35 @@ VT_ODB ?= $(RESULTS)/5_1_grt.odb
 check-vt:
 	DATABASE=$(VT_ODB) openroad -exit -no_init scripts/check_vt_mix.tcl
 
-# Whole flow as far as it reaches, then the full sign-off run and the own
-# checks; the run's misses stand in signoff/pending
-signoff: grt
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(NUM_CORES)
-	scripts/xprop_check.sh $(CHECKS)/xprop
-	scripts/scan_shift_check.sh $(RESULTS)/3_place.odb $(abspath $(CHECKS))/scan
-	$(MAKE) --no-print-directory check-vt
-	$(MAKE) --no-print-directory clock-skew
+# Whole flow to GDS and the hand-off views, then the full sign-off run and
+# the own checks. Every step runs even after a miss, and the target fails if
+# any of them failed; the run's misses stand in signoff/pending.
+FINAL_ODB = $(RESULTS)/6_final.odb
+
+signoff: finish
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(NUM_CORES) || failed=1; \
+	scripts/xprop_check.sh $(CHECKS)/xprop || failed=1; \
+	scripts/scan_shift_check.sh $(FINAL_ODB) $(abspath $(CHECKS))/scan || failed=1; \
+	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_ODB) || failed=1; \
+	$(MAKE) --no-print-directory clock-skew CLOCK_ODB=$(FINAL_ODB) || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(FINAL_ODB) || failed=1; \
+	test $$failed -eq 0
 
 # Global route, and the clock tree held to its targets at SS and FF
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 
-.PHONY: grt clock-skew
+.PHONY: grt route finish clock-skew
 
 grt: sources
 	$(ORFS) grt
+
+route: sources
+	$(ORFS) route
+
+# Final database, netlist, SPEF of the flow's report and the merged GDS
+finish: sources
+	$(ORFS) finish
 
 clock-skew: sources
 	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_slow \

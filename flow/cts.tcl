@@ -150,7 +150,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing repair
-repair_timing_helper
+# The platform bars every xp cell, which includes the HB delay cells. Hold
+# repair alone may use them, since one HB cell gives the delay of two or three
+# buffers. Setup is repaired first, without them.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 

@@ -27,6 +27,47 @@ ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and feeds only the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "ring_rst_n is asynchronous at the pin and feeds only the two-flop reset synchronizer of ring_clk"
+
+# Handshake synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_threshold_crossing.request", "u_snapshot_crossing.request"]
+to = ["u_threshold_crossing.u_request_sync.stage1", "u_snapshot_crossing.u_request_sync.stage1"]
+reason = "Four-phase requests from ring_clk, each taken into clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_threshold_crossing.acknowledge", "u_snapshot_crossing.acknowledge"]
+to = ["u_threshold_crossing.u_acknowledge_sync.stage1", "u_snapshot_crossing.u_acknowledge_sync.stage1"]
+reason = "Four-phase acknowledges from clk, each taken into ring_clk by a two-flop synchronizer"
+
+# Held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_registers.threshold_send"]
+to = ["threshold"]
+reason = "THRESHOLD is held in the send register while its request is up, and the clk copy loads only on the strobe from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.u_snapshot.g_group[*].stored"]
+to = ["u_ring_registers.u_counter_copy.g_group[*].stored"]
+reason = "The snapshot registers load at the edge that raises the acknowledge and hold until the next request. The clock gates of the counter copies open only when the synchronized acknowledge meets the request"
+
 [power]
 mode = "func"
 workload = "test=workload"
