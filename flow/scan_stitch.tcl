@@ -59,15 +59,65 @@ proc net_of {iterm} {
     return $net
 }
 
+# The flop whose D pin a synchronizer's first stage drives, directly or
+# through the inverter that the QN output needs
+proc second_stage {first} {
+    foreach pin [[[$first findITerm QN] getNet] getITerms] {
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "D"} {
+            return $inst
+        }
+        if {[string match INV* $master] || [string match BUF* $master]} {
+            foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+                set next [$load getInst]
+                if {[string match SDFH* [[$next getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+                    return $next
+                }
+            }
+        }
+    }
+    return NULL
+}
+
 # Down the west half of the flops, then up the east half
 proc chain_order {flops} {
-    set by_x [lsort -real -index 1 $flops]
+    # The first stage of a synchronizer drives only its own second stage, so
+    # the second stage is taken out here and put back right behind it.
+    set members {}
+    foreach flop $flops {
+        lappend members [lindex $flop 0]
+    }
+    set second_stages [dict create]
+    set placed {}
+    foreach flop $flops {
+        set inst [lindex $flop 0]
+        if {![string match {*.stage1$*} [$inst getName]]} {
+            continue
+        }
+        set second [second_stage $inst]
+        if {$second ne "NULL" && $second in $members} {
+            dict set second_stages [$inst getName] $second
+        }
+    }
+    set taken [dict values $second_stages]
+    foreach flop $flops {
+        if {[lindex $flop 0] ni $taken} {
+            lappend placed $flop
+        }
+    }
+
+    set by_x [lsort -real -index 1 $placed]
     set half [expr {[llength $by_x] / 2}]
     set west [lsort -real -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
     set east [lsort -real -index 2 [lrange $by_x $half end]]
     set order {}
     foreach flop [concat $west $east] {
-        lappend order [lindex $flop 0]
+        set inst [lindex $flop 0]
+        lappend order $inst
+        if {[dict exists $second_stages [$inst getName]]} {
+            lappend order [dict get $second_stages [$inst getName]]
+        }
     }
 
     # A chain must not end on the first stage of a synchronizer, which can be
