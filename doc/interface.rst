@@ -244,9 +244,14 @@ returns the block to the unaligned state. The ring keeps working during
 it. A ring read during it returns the ring registers as usual. A snapshot
 requested during it stays pending, with the busy bit set, until the
 ``clk`` domain is out of reset and has copied its counters, which are
-then the counts since the reset. Within 16 ``ring_clk`` cycles after the
-release, the ``clk`` copy of ``THRESHOLD`` is again equal to the ring
-register.
+then the counts since the reset. A reset that begins while a snapshot is
+pending depends on whether the ``clk`` domain has copied its counters
+yet. If it has, the copy reaches the ring domain during the reset, with
+the counts from before it. If it has not, the snapshot stays pending as
+above. Either way busy clears within 8 ``ring_clk`` cycles after the
+later of the write's data byte and the release of ``rst_n``. Within 16
+``ring_clk`` cycles after the release, the ``clk`` copy of ``THRESHOLD``
+is again equal to the ring register.
 
 A reset of the ``ring_clk`` domain alone drops any packet passing the
 node and returns ``THRESHOLD`` to 2. The ``clk`` domain keeps decoding,
@@ -407,8 +412,9 @@ Where requests meet
    * - Counter read while busy
      - reads 0
    * - ``rst_n`` during a snapshot
-     - busy stays set; the copy lands after the reset with the counts
-       since the reset
+     - if the counters were already copied, the copy lands during the
+       reset with the counts from before it; otherwise busy stays set and
+       the copy lands after the reset with the counts since the reset
    * - ``ring_rst_n`` during a snapshot
      - the snapshot is abandoned; busy and the copies read 0
    * - Either reset in any cycle of a threshold transfer

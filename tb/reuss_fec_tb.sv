@@ -34,6 +34,7 @@ module reuss_fec_tb;
   localparam int RESET_BOTH = 2;
   localparam int AFTER_THRESHOLD = 0;
   localparam int AFTER_SNAPSHOT = 1;
+  localparam int LONG_RESET = 150;
 
   // ports
   logic clk = 1'b0;
@@ -135,6 +136,9 @@ module reuss_fec_tb;
   logic [23:0] last_flag = '0;
   bit last_held = 1'b0;
   int bench_flagged = 0;
+  int flagged_at_edge = 0;
+  int flagged_at_reset = 0;
+  realtime clk_reset_time = 0;
 
   // The clk copy of THRESHOLD steps through threshold_sequence and never goes back.
   int threshold_sequence [$] = '{2};
@@ -166,6 +170,8 @@ module reuss_fec_tb;
   realtime ring_edge_time = 0;
   realtime last_execute_time = 0;
   realtime snapshot_write_time = 0;
+  int flagged_at_request = 0;
+  bit read_in_clk_reset = 1'b0;
   event threshold_written;
   event snapshot_written;
 
@@ -465,6 +471,9 @@ module reuss_fec_tb;
     clk_sync1 = rst_n;
     next_reset = !clk_sync2;
 
+    // Beats shown up to this edge have left the port, so a later snapshot counts them.
+    flagged_at_edge = bench_flagged;
+
     if (!reset_flag && cycle_enabled) begin
       if (offer_valid) begin
         due_slot.push_back(offer_slot);
@@ -483,6 +492,8 @@ module reuss_fec_tb;
         clk_in_reset = 1'b1;
         clk_armed = 1'b1;
         resets_seen++;
+        flagged_at_reset = bench_flagged;
+        clk_reset_time = edge_time;
         bench_flagged = 0;
         threshold_clk_reset(edge_time);
       end
@@ -942,6 +953,7 @@ module reuss_fec_tb;
           if (node_hop == 8'h00 && node_command == 8'h01) begin
             register_read(node_address, expect_ring_data, expect_ring_known);
             last_execute_time = ring_edge_time;
+            read_in_clk_reset = clk_in_reset;
           end
           if (node_hop == 8'h00 && node_command == 8'h02) begin
             last_execute_time = ring_edge_time;
@@ -952,6 +964,7 @@ module reuss_fec_tb;
             end
             if (node_address == ADDRESS_SNAPSHOT && ring_in_data[0]) begin
               snapshot_write_time = ring_edge_time;
+              flagged_at_request = flagged_at_edge;
               ->snapshot_written;
             end
           end
@@ -1055,15 +1068,14 @@ module reuss_fec_tb;
 
   // snapshots and counters
 
-  // Requests a snapshot and polls busy; busy must clear within 8 ring cycles of the request
-  // or of the clk release, whichever is later.
-  task automatic snapshot();
+  // Polls busy after a snapshot request; busy must clear within 8 ring cycles of the
+  // request or of the clk release, whichever is later.
+  task automatic wait_snapshot(input realtime requested, output bit cleared_in_reset, output realtime cleared_time);
     logic [7:0] value;
-    realtime requested;
     realtime deadline;
     int polls;
-    ring_write(ADDRESS_SNAPSHOT, 8'h01);
-    requested = snapshot_write_time;
+    cleared_in_reset = 1'b0;
+    cleared_time = 0;
     polls = 0;
     forever begin
       ring_read(ADDRESS_SNAPSHOT, value);
@@ -1072,6 +1084,8 @@ module reuss_fec_tb;
         mismatch($sformatf("SNAPSHOT read %02h, bits 7:1 must be 0", value));
       end
       if (!value[0]) begin
+        cleared_in_reset = read_in_clk_reset;
+        cleared_time = last_execute_time;
         break;
       end
       deadline = (clk_release_time > requested ? clk_release_time : requested) + 8.5 * RING_PERIOD;
@@ -1084,6 +1098,13 @@ module reuss_fec_tb;
         break;
       end
     end
+  endtask
+
+  task automatic snapshot();
+    bit cleared_in_reset;
+    realtime cleared_time;
+    ring_write(ADDRESS_SNAPSHOT, 8'h01);
+    wait_snapshot(snapshot_write_time, cleared_in_reset, cleared_time);
   endtask
 
   task automatic read_counter(input logic [7:0] base, output logic [31:0] value);
@@ -1544,11 +1565,137 @@ module reuss_fec_tb;
                                offset, anchor == AFTER_THRESHOLD ? "THRESHOLD" : "SNAPSHOT"));
   endtask
 
+  // A copy taken before a clk reset holds the count from the request on, and one taken
+  // after it holds the count since the reset. Busy seen clear while the clk domain is
+  // still in reset allows only the first.
+  task automatic check_snapshot_copy(input realtime requested, input int lower, input bit cleared_in_reset,
+                                     input realtime cleared_time, input bit short_read, input string what);
+    logic [31:0] value;
+    logic [7:0] part;
+    bit reset_after_request;
+    bit reset_before_clear;
+    int upper;
+    string allowed;
+    reset_after_request = clk_reset_time > requested;
+    reset_before_clear = reset_after_request && clk_reset_time < cleared_time && !cleared_in_reset;
+    upper = reset_after_request ? flagged_at_reset : bench_flagged;
+    allowed = $sformatf("%0d to %0d", lower, upper);
+    if (reset_before_clear) begin
+      allowed = {allowed, $sformatf(" or 0 to %0d", bench_flagged)};
+    end
+    // A count below 65536 may be read from its two low bytes, to keep the trials short.
+    if (short_read && upper < 65536 && bench_flagged < 65536) begin
+      value = '0;
+      for (int i = 0; i < 2; i++) begin
+        ring_read(ADDRESS_FLAGGED + 8'(i), part);
+        value[8*i +: 8] = part;
+      end
+    end else begin
+      read_counter(ADDRESS_FLAGGED, value);
+    end
+    if (!(longint'(value) >= longint'(lower) && longint'(value) <= longint'(upper))
+        && !(reset_before_clear && longint'(value) <= longint'(bench_flagged))) begin
+      mismatch($sformatf("%s: FLAGGED copy %0d, expected %s%s", what, value, allowed,
+                         cleared_in_reset ? ", since busy cleared while the clk domain was in reset" : ""));
+    end
+  endtask
+
+  // one reset at an offset after a SNAPSHOT write, with a THRESHOLD write just before it
+  task automatic transfer_iteration(input int kind, input int offset, input int length, input int value);
+    realtime requested;
+    bit cleared_in_reset;
+    realtime cleared_time;
+    string domain;
+    string resets;
+    string what;
+    domain = "ring";
+    resets = "ring reset";
+    if (kind == RESET_CLK) begin
+      domain = "clk";
+      resets = "clk reset";
+    end else if (kind == RESET_BOTH) begin
+      resets = "clk and ring resets";
+    end
+    what = $sformatf("%s of %0d cycles, %0d %s cycles after the SNAPSHOT write", resets, length, offset, domain);
+    fork
+      begin
+        @(snapshot_written);
+        if (kind == RESET_CLK) begin
+          repeat (offset) @(posedge clk);
+          rst_request = length;
+        end else begin
+          repeat (offset) @(posedge ring_clk);
+          if (kind == RESET_BOTH) begin
+            rst_request = length;
+          end
+          ring_reset_pulse(4);
+        end
+      end
+      begin
+        ring_write(ADDRESS_THRESHOLD, 8'(value));
+        ring_write(ADDRESS_SNAPSHOT, 8'h01);
+      end
+    join
+    requested = snapshot_write_time;
+    if (length == LONG_RESET && flagged_at_request == 0) begin
+      bench_error({what, ": no symbol was flagged before the request"});
+    end
+
+    if (kind == RESET_CLK) begin
+      wait_snapshot(requested, cleared_in_reset, cleared_time);
+      check_snapshot_copy(requested, flagged_at_request, cleared_in_reset, cleared_time, length < LONG_RESET, what);
+    end else begin
+      // The ring reset abandons the snapshot, then both crossings must take the next one.
+      wait_ring_out_of_reset();
+      wait_clk_out_of_reset();
+      ring_idle(1);
+      expect_register(ADDRESS_SNAPSHOT, 8'h00);
+      expect_counter("FLAGGED", ADDRESS_FLAGGED, 0);
+      expect_register(ADDRESS_THRESHOLD, 8'h02);
+      ring_write(ADDRESS_SNAPSHOT, 8'h01);
+      requested = snapshot_write_time;
+      wait_snapshot(requested, cleared_in_reset, cleared_time);
+      check_snapshot_copy(requested, flagged_at_request, cleared_in_reset, cleared_time, 1'b0, what);
+    end
+
+    if (threshold_previous == threshold_sequence[$]) begin
+      ring_write(ADDRESS_THRESHOLD, 8'(value));
+    end
+    wait_decisive(1, what);
+  endtask
+
+  // Resets from each cycle of the 8 ring cycles that a snapshot may take. The long clk
+  // resets let busy be read while the clk domain is still in reset. Every threshold flags
+  // some symbols, so a copy from before a reset is never zero.
+  task automatic transfer_resets();
+    int values [7] = '{5, 1, 6, 3, 7, 1, 4};
+    int step;
+    int cycles;
+    step = 0;
+    cycles = int'($ceil(8.0 * RING_PERIOD / period_ns));
+    for (int offset = 0; offset < cycles; offset++) begin
+      transfer_iteration(RESET_CLK, offset, 4, values[step % 7]);
+      step++;
+    end
+    for (int offset = 0; offset < cycles; offset += 6) begin
+      transfer_iteration(RESET_CLK, offset, LONG_RESET, values[step % 7]);
+      step++;
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      transfer_iteration(RESET_RING, offset, 4, values[step % 7]);
+      step++;
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      transfer_iteration(RESET_BOTH, offset, 4, values[step % 7]);
+      step++;
+    end
+  endtask
+
   task automatic run_cross_resets();
     int values [7] = '{5, 0, 6, 1, 4, 7, 3};
     int step;
     segment_t part;
-    max_cycles = 60000;
+    max_cycles = 120000;
 
     // random start, then both resets at minimum length
     rst_n = 1'b1;
@@ -1604,6 +1751,7 @@ module reuss_fec_tb;
       cross_iteration(RESET_BOTH, offset % 2, 6 * offset, values[step % 7]);
       step++;
     end
+    transfer_resets();
 
     stop_play();
     wait_drained();
