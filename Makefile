@@ -107,7 +107,7 @@ check-vt:
 # any of them failed; the run's misses stand in signoff/pending.
 FINAL_ODB = $(RESULTS)/6_final.odb
 
-signoff: finish
+signoff: finish handoff
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(NUM_CORES) || failed=1; \
 	scripts/xprop_check.sh $(CHECKS)/xprop || failed=1; \
@@ -137,3 +137,5 @@ clock-skew: sources
 		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_CORNER=slow
 	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_fast \
 		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_CORNER=fast
+
+include handoff.mk

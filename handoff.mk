@@ -1,0 +1,94 @@
+# Hand-off views for chip integration
+
+HANDOFF = $(WORK_HOME)/handoff
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_THREADS = 4
+
+# Parasitics are extracted from the routed database. An unrouted database
+# gives no extraction, so a trial run may set HANDOFF_PARASITICS to
+# global_routing or placement for the flow's estimates instead.
+HANDOFF_PARASITICS ?= extracted
+
+HANDOFF_INPUTS = $(HANDOFF_ODB) scripts/write_views.tcl flow/config.mk
+
+# Each view is written in a session of its own, through the flow's run
+# target, which gives the platform's library lists and rules.
+WRITE_VIEW = $(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/write_views.tcl \
+	NUM_CORES=$(HANDOFF_THREADS) \
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB))
+
+HANDOFF_VIEWS = \
+	$(HANDOFF)/reuss_fec.gds \
+	$(HANDOFF)/reuss_fec.lef \
+	$(HANDOFF)/reuss_fec.v \
+	$(HANDOFF)/reuss_fec_ss.spef \
+	$(HANDOFF)/reuss_fec_ff.spef \
+	$(HANDOFF)/reuss_fec_ss.lib \
+	$(HANDOFF)/reuss_fec_ff.lib \
+	$(HANDOFF)/reuss_fec_func.sdc \
+	$(HANDOFF)/reuss_fec_shift.sdc
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+
+# Layout
+$(HANDOFF)/reuss_fec.gds: $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/reuss_fec.lef: $(HANDOFF_INPUTS) | sources
+	@mkdir -p $(HANDOFF)
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=handoff_abstract HANDOFF_VIEW=abstract HANDOFF_FILE=$@.partial
+	mv $@.partial $@
+
+# Netlist
+$(HANDOFF)/reuss_fec.v: $(HANDOFF_INPUTS) | sources
+	@mkdir -p $(HANDOFF)
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=handoff_netlist HANDOFF_VIEW=netlist HANDOFF_FILE=$@.partial
+	mv $@.partial $@
+
+# Parasitics
+$(HANDOFF)/reuss_fec_ss.spef: $(HANDOFF_INPUTS) flow/layer_rc.tcl | sources
+	@mkdir -p $(HANDOFF)
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=handoff_parasitics HANDOFF_VIEW=parasitics \
+		HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) HANDOFF_FILE=$@.partial
+	mv $@.partial $@
+
+# The platform's extraction rules have one process corner, so the FF view
+# carries the same parasitics as the SS view.
+$(HANDOFF)/reuss_fec_ff.spef: $(HANDOFF)/reuss_fec_ss.spef
+	cp $< $@
+
+# Timing models
+# The views take the constraints as sign-off reads them, so scan_en is held
+# low in the functional mode.
+$(HANDOFF)/reuss_fec_ss.lib: $(HANDOFF)/reuss_fec_ss.spef $(HANDOFF_INPUTS) constraints/func.sdc | sources
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=handoff_timing_ss HANDOFF_VIEW=timing SIGNOFF_MODE=func \
+		HANDOFF_CORNER=slow HANDOFF_SPEF=$< HANDOFF_FILE=$@.partial
+	mv $@.partial $@
+
+$(HANDOFF)/reuss_fec_ff.lib: $(HANDOFF)/reuss_fec_ff.spef $(HANDOFF_INPUTS) constraints/func.sdc | sources
+	$(WRITE_VIEW) RUN_LOG_NAME_STEM=handoff_timing_ff HANDOFF_VIEW=timing SIGNOFF_MODE=func \
+		HANDOFF_CORNER=fast HANDOFF_SPEF=$< HANDOFF_FILE=$@.partial
+	mv $@.partial $@
+
+# Constraints
+# Port delays count from the register clock pin nearest the mean arrival at
+# both corners. Each mode is read in a session with the tree and both
+# corners loaded and written out from there, naming that pin, so the result
+# needs no helper script.
+HANDOFF_SPEFS = $(HANDOFF)/reuss_fec_ss.spef $(HANDOFF)/reuss_fec_ff.spef
+CONSTRAINT_VIEW = $(WRITE_VIEW) HANDOFF_VIEW=constraints \
+	HANDOFF_SLOW_SPEF=$(HANDOFF)/reuss_fec_ss.spef HANDOFF_FAST_SPEF=$(HANDOFF)/reuss_fec_ff.spef
+
+$(HANDOFF)/reuss_fec_func.sdc: $(HANDOFF_SPEFS) $(HANDOFF_INPUTS) constraints/func.sdc | sources
+	$(CONSTRAINT_VIEW) RUN_LOG_NAME_STEM=handoff_func_sdc SIGNOFF_MODE=func \
+		HANDOFF_SDC=$(SOURCE)/constraints/func.sdc HANDOFF_FILE=$@.partial
+	mv $@.partial $@
+
+$(HANDOFF)/reuss_fec_shift.sdc: $(HANDOFF_SPEFS) $(HANDOFF_INPUTS) constraints/shift.sdc | sources
+	$(CONSTRAINT_VIEW) RUN_LOG_NAME_STEM=handoff_shift_sdc SIGNOFF_MODE=shift \
+		HANDOFF_SDC=$(SOURCE)/constraints/shift.sdc HANDOFF_FILE=$@.partial
+	mv $@.partial $@
