@@ -1,8 +1,8 @@
 # Power grid
 # Rails on M1 and M2 under the rows, M5 and M6 stripes across the core, and
-# an M8 and M9 mesh whose straps are the block's supply pins. The SRAM
-# supply pins are M4 stripes across each macro, which M5 straps over the
-# macro cross.
+# an M7, M8 and M9 mesh whose M8 and M9 straps are the block's supply pins.
+# The SRAM supply pins are M4 stripes across each macro, which M5 straps over
+# the macro cross.
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -16,19 +16,22 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Each layer above M6 connects only to its neighbours. A via stack from M5
+# straight to M8 leaves M6 landing pads as tall as the M8 strap, and the rules
+# deck allows M6 shapes no taller than 0.64 um. The M7 straps take the widest
+# width of the layer's width table.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 10.8
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.6 -pitch 21.6 -offset 2.22 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 run in the same direction, so the mesh reaches down to M5 with
-# via stacks that pass M6 between its stripes. The M8 pair (1.6 + 0.6 + 1.6
-# um, the offset is to the centre of the first strap) therefore sits in the
-# 4.7 um gap between two M6 pairs, where a stack meets no M6 stripe of the
-# other net. The default via arrays above M6 break the cut spacing of the
-# rules deck, hence the cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# The default via arrays above M6 put cuts closer than the deck's spacing
+# (45 nm on V6 and V7), hence the cut pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM macros
