@@ -106,19 +106,21 @@ check-vt:
 # the own checks. Every step runs even after a miss, and the target fails if
 # any of them failed; the run's misses stand in signoff/pending.
 FINAL_ODB = $(RESULTS)/6_final.odb
+SIGNOFF_FLAGS ?=
 
 signoff: finish handoff
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(NUM_CORES) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed=1; \
 	scripts/xprop_check.sh $(CHECKS)/xprop || failed=1; \
 	scripts/scan_shift_check.sh $(FINAL_ODB) $(abspath $(CHECKS))/scan || failed=1; \
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_ODB) || failed=1; \
-	$(MAKE) --no-print-directory clock-skew CLOCK_ODB=$(FINAL_ODB) || failed=1; \
+	$(MAKE) --no-print-directory clock-skew CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(FINAL_ODB) || failed=1; \
 	test $$failed -eq 0
 
 # Global route, and the clock tree held to its targets at SS and FF
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
 
 .PHONY: grt route finish clock-skew
 
@@ -134,8 +136,8 @@ finish: sources
 
 clock-skew: sources
 	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_slow \
-		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_CORNER=slow
+		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=slow
 	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_fast \
-		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_CORNER=fast
+		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=fast
 
 include handoff.mk

@@ -65,6 +65,16 @@ beside this one.
      - 61,012
      - not recorded
 
+   * - route-1
+     - detailed route, fill, GDS; full sign-off run
+     - 0 (worst slack +4.1, sign-off)
+     - 0
+     - -1.3 at SS on 4 SRAM read paths (sign-off)
+     - 0
+     - 0 router violations; 123 M6.W.2 markers in the sampled DRC windows
+     - 44,742 in sign-off's count
+     - 9,565 (sign-off)
+
 Cell counts leave out the six macros, taps and fill. Runs cts-2 and grt-1
 used six threads.
 

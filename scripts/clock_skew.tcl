@@ -13,7 +13,9 @@ read_db $::env(CLOCK_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-if {[grt::have_routes]} {
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
@@ -66,16 +68,30 @@ if {$skew > $skew_limit} {
 }
 
 # Port registers
-# Those taking the west inputs and those driving the east outputs
-set west_inputs [get_ports {west_llr[*] west_valid west_hold}]
-set east_outputs [get_ports {east_data[*] east_flag[*] east_valid}]
+# Every register that an input port reaches or that reaches an output port,
+# scan ports aside, whose paths scan_en switches off in this mode
+set clock_ports [get_ports {clk ring_clk}]
+set inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$port ni $clock_ports && ![string match scan_* $name] && $name ne "ring_scan_in"} {
+        lappend inputs $port
+    }
+}
+set outputs {}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {![string match scan_* $name] && $name ne "ring_scan_out"} {
+        lappend outputs $port
+    }
+}
 set port_cells {}
-foreach path [find_timing_paths -from $west_inputs -path_delay max -group_path_count 100000 \
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint] {
     lappend port_cells [get_cells -of_objects [get_property $path endpoint]]
 }
-foreach path [find_timing_paths -to $east_outputs -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1000 -unique_paths_to_endpoint] {
     lappend port_cells [get_cells -of_objects [get_property $path startpoint]]
 }
 set port_registers {}

@@ -1,0 +1,100 @@
+==========================================
+Detailed routing and the first sign-off runs
+==========================================
+
+route-1: first pass to GDS
+==========================
+
+route-1 is ``make finish`` at commit d395836 on eight threads. It differs
+from grt-1 in one point: hold repair after the tree may use the HB delay
+cells, which the platform bars together with every other xp cell
+(``flow/cts.tcl``). For the same 5,810 hold endpoints, repair inserted
+5,781 cells instead of 8,905. Global route had no overflow after seven
+extra iterations, and repair there added 360 more hold cells. Fill and
+decap cells go in before the router (``flow/detail_route_prepare.tcl``),
+because the decaps carry M1 shapes.
+
+Detailed routing took 89 minutes, with another run sharing the machine,
+and peaked at 26.8 GB. It started from 22,622 violations after the first
+pass and reached 0.
+
+The full sign-off run on that database (``excerpts/signoff_route1.txt``)
+found these misses. Rows reading "nothing fails under the pending row"
+are checks that passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Cause and fix
+   * - drc
+     - 123 markers of M6.W.2 (M6 shapes taller than 0.64 um) in the
+       sampled windows
+     - the M5 to M8 via stacks left M6 landing pads as tall as the 1.6 um
+       M8 straps. The grid now has M7 straps, and each layer above M6
+       connects only to its neighbours (commit aacf01a). A DRC run on
+       the new grid alone has no M6.W.2 marker
+       (``excerpts/drc_grid_m7_straps.txt``)
+   * - rtl
+     - 8 of 14,166 registers not proved equal to the RTL
+     - synthesis merged the settle registers of the two crossings, so one
+       RTL register had no partner (``excerpts/rtl_check_merged_settle.txt``).
+       They are now kept apart in ``flow/synth_keep.tcl``
+   * - slack
+     - hold -1.3 ps at SS on 4 SRAM read paths (``rd_out`` to the
+       captured flops)
+     - the SRAM is clocked 46 to 78 ps early, and its typical-only view
+       takes a 10% early derate. Fixed by the timing ECO stage
+   * - electrical
+     - 9 pins over the 320 ps slew limit at SS; 16 scan outputs with no
+       port buffer
+     - long scan links on the weak QN outputs, and repair took out the
+       port buffers it found idle. Fixed by the timing ECO stage
+   * - clocks
+     - clock pin slew at TT up to 171 ps on 73 of 14,100 pins (limit
+       60 ps); 4 port registers 56 to 58 ps from the mean (limit
+       44.45 ps)
+     - see below
+   * - ir
+     - 3.45% on VDD at SRAM bank 0, 3.82% on VSS in the cells beside it
+       (limit 3%)
+     - see below
+
+Sign-off passed lock, design, bench, coverage, mutants, gatesim, size,
+equiv, structure, crossings, placement, macros, grid, routing, antenna,
+lvs, power, corners, parasitics, sdc, constrained, exceptions and goals.
+Setup at SS was met with 4.1 ps to spare. Power on the workload was
+99.1 mW.
+
+Timing ECO stage
+================
+
+``flow/route_eco.tcl`` runs before the fill step of the routing stage.
+It extracts the routed wires, reads the result at both library corners,
+gives each output port a buffer of its own, repairs slew and hold with
+4 ps of hold in hand, legalizes, and routes again only the nets of new,
+resized or moved cells. On route-1's database it added 16 port buffers,
+13 slew buffers and 26 hold cells.
+
+Clock slew and port registers
+=============================
+
+The worst clock pins belong to gate groups of the LLR buffer's write
+staging. Their flops sit beside the SRAM pins they drive, so one leaf of
+such a group spans up to 45 um across the north macro row (for example
+``clknet_3_4__leaf_u_llr_buffer.u_staged.g_group[5].gated_clk``, 10
+sinks over 45 x 16 um). The slow edge also makes these flops the late
+port registers, 58 ps after the mean at SS.
+
+IR drop
+=======
+
+Sign-off feeds each net over its M9 pin shapes, with 3 mW in each SRAM.
+The lowest nodes are SRAM banks 0, 1 and 3 and the top row of cells
+between the north macros. An SRAM's supply enters through its M4 pin
+stripes and the macro grid's 0.12 um M5 straps every 2.7 um, and the
+grid removes the M2 to M5 vias at 20 places beside the macro halos
+(PDN-0195). The next step is a finer macro grid on M5 and M6 over each
+SRAM. It changes the floorplan stage, so it waits for the next full
+run.
