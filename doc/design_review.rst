@@ -70,8 +70,8 @@ argument.
      - East port flops are reset and load zeros for an invalid beat; a
        held cycle shows the frozen beat with ``east_valid`` low.
      - every run checks the east port in every cycle; the four-state
-       check; gate-level runs from random and all-ones starts (open: no
-       final netlist yet)
+       check; gate-level runs from random and all-ones starts (pass on
+       the synthesized and the route-1 netlist)
    * - R7
      - ``rst_n`` alone after a threshold write returns the ``clk`` copy
        to its reset value with no transfer to follow.
@@ -95,7 +95,7 @@ argument.
      - The branch is sized at FF for at least 45 ps of advance, and the
        SRAM write setup at SS is rechecked with it.
      - clock tree run at FF: hold slack and hold cells on SRAM inputs
-       (open: the clock tree is not yet built)
+       (run cts-2: 46 to 78 ps at FF, no hold cell on SRAM inputs)
    * - R10
      - An 80 ps skew target lets port registers sit 45 to 55 ps from
        the mean arrival, beyond sign-off's 44 ps window.
@@ -103,7 +103,8 @@ argument.
      - Port registers are held to 30 ps of the mean at each corner, and
        the ungated hold copies are balanced to the gated depth.
      - own skew script after the tree; port skew of the sign-off run
-       (open: the clock tree is not yet built)
+       (open: route-1 has 4 port registers of the LLR buffer's staging
+       56 to 58 ps from the mean)
    * - R11
      - The size table left out the read capture, half the staging, the
        pass-2 magnitudes and the counter snapshots.

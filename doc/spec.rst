@@ -449,8 +449,10 @@ the north edge on M5 and M7.
 Power grid
 ----------
 
-Standard-cell rails on M1 and M2 join M5 and M6 stripes and an M8 and M9
-mesh, whose straps are the block's supply pins. Straps over the macros
+Standard-cell rails on M1 and M2 join M5 and M6 stripes, M7 straps and
+an M8 and M9 mesh, whose straps are the block's supply pins. Each layer
+above M6 connects only to its neighbours, because a via stack from M5 to
+M8 leaves M6 pads taller than the rules allow. Straps over the macros
 tie their M4 supply pins. Static IR drop is held to 3% of each rail with
 3 mW for each SRAM.
 
@@ -458,7 +460,8 @@ Clock tree
 ----------
 
 The ``clk`` pin sits in the middle of the north edge. The tree uses M5
-wire estimates and non-default rules, and its skew target is 80 ps over
+wire estimates and default wire rules, since the tree builder's
+double-spacing rules overflowed global route. Its skew target is 80 ps over
 the ``clk`` registers. Port registers (input flops, hold copies, output
 flops) are held within 30 ps of the mean arrival, against 44 ps at
 sign-off, and the ungated hold copies are balanced to the depth of the
