@@ -103,7 +103,11 @@ fail once on a bad input.
    * - ``scripts/clock_skew.tcl``
      - at global route: skew 74.8 ps at SS and 65.3 ps at FF, port
        registers within 11.3 ps of the mean, SRAM clocks 46 to 78 ps
-       ahead at FF, no hold cell on SRAM inputs
+       ahead at FF, no hold cell on SRAM inputs. On route-1 with its
+       extracted SPEF: skew 83.9 ps at SS, a miss. Its port registers
+       (1,054) are fewer than sign-off's (1,081) and leave out the four
+       staging flops that sign-off finds 58 ps late, so sign-off's
+       figure is the binding one
      - the stock tree: six SRAMs less than 10 ps ahead at FF
    * - ``scripts/check_floorplan.tcl``
      - clean: 53.1% at the floorplan, 2:3 outline, macro rows and
