@@ -75,7 +75,13 @@ beside this one.
      - 44,742 in sign-off's count
      - 9,565 (sign-off)
 
-Cell counts leave out the six macros, taps and fill. Runs cts-2 and grt-1
+Cell counts leave out the six macros, taps and fill.
+
+``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
+--record`` (``make signoff SIGNOFF_FLAGS=--record``); the row now in it
+comes from the recorded run on route-1's database
+(``excerpts/signoff_route1_recorded.txt``), whose verdict was SIGNOFF
+FAIL only for the pending row of the record itself, since removed. Runs cts-2 and grt-1
 used six threads.
 
 Own checks
