@@ -69,7 +69,6 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prepare.tcl
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 
 # Stages rebuilt when a hook that the stock rules do not list has changed
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -77,4 +76,3 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(POST_FLOORPLAN_TCL) 
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
-$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

@@ -67,15 +67,22 @@ lvs, power, corners, parasitics, sdc, constrained, exceptions and goals.
 Setup at SS was met with 4.1 ps to spare. Power on the workload was
 99.1 mW.
 
-Timing ECO stage
-================
+Timing ECO stage, tried and taken out
+=====================================
 
-``flow/route_eco.tcl`` runs before the fill step of the routing stage.
-It extracts the routed wires, reads the result at both library corners,
-gives each output port a buffer of its own, repairs slew and hold with
-4 ps of hold in hand, legalizes, and routes again only the nets of new,
-resized or moved cells. On route-1's database it added 16 port buffers,
-13 slew buffers and 26 hold cells.
+A timing ECO stage ran before the fill step of the routing stage (commit
+6cff797). It extracted the routed wires, read the result at both
+library corners, gave each output port a buffer of its own, repaired
+slew and hold with 4 ps of hold in hand, and destroyed the wires of the
+nets of new, resized or moved cells. On route-1's database, without the
+reroute, it added 16 port buffers, 13 slew buffers and 26 hold cells. On
+route-3 it added 15 port buffers, 16 slew buffers and 1 hold cell and
+touched 68 nets, but its incremental ``global_route`` in a fresh session
+gave every net new guides, and ``detailed_route`` started over on the
+whole block (939,435 violations at 30% of the first pass, six minutes
+in). It was stopped and taken out of the flow, so route-3 is signed off
+as routed. An ECO that keeps the other nets' wires is still to be
+written.
 
 Clock slew and port registers
 =============================
