@@ -115,7 +115,7 @@ signoff: finish handoff
 	scripts/scan_shift_check.sh $(FINAL_ODB) $(abspath $(CHECKS))/scan || failed=1; \
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_ODB) || failed=1; \
 	$(MAKE) --no-print-directory clock-skew CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef || failed=1; \
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(FINAL_ODB) || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	test $$failed -eq 0
 
 # Global route, and the clock tree held to its targets at SS and FF

@@ -74,14 +74,24 @@ beside this one.
      - 0 router violations; 123 M6.W.2 markers in the sampled DRC windows
      - 44,742 in sign-off's count
      - 9,565 (sign-off)
+   * - route-3
+     - grid with M7 straps, settle registers kept, synchronizer-paired
+       chains; detailed route, fill, GDS; recorded full sign-off run
+     - 0 (worst slack +50.2, sign-off)
+     - 0
+     - +0.55 (sign-off)
+     - 0
+     - 0 router violations; DRC clean in the sampled windows
+     - 58,962 logic instances
+     - 9,660 (sign-off)
 
 Cell counts leave out the six macros, taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``); the row now in it
-comes from the recorded run on route-1's database
-(``excerpts/signoff_route1_recorded.txt``), whose verdict was SIGNOFF
-FAIL only for the pending row of the record itself, since removed. Runs cts-2 and grt-1
+comes from the recorded run on route-3's database
+(``excerpts/signoff_route3.txt``). Route-1's recorded run is in
+``excerpts/signoff_route1_recorded.txt``. Runs cts-2 and grt-1
 used six threads.
 
 Own checks

@@ -11,58 +11,66 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 
 ![Routed layout](runs/route.png)
 
-The routed block (run route-3): the codeword-0 macros stand in the north
-row and the codeword-1 macros in the south row, with the input stage and
-pass 1 to the west, the syndrome unit, record and update in the corridor
-between the rows, and pass 2 and the east port flops to the east.
+The routed block (run route-3), cells coloured by unit: the codeword-0
+macros stand in the north row and the codeword-1 macros in the south
+row, with the input stage and pass 1 to the west, the syndrome unit,
+record and update in the corridor between the rows, and pass 2 and the
+east port flops to the east.
 
 ## Targets and results
 
-Figures come from the full sign-off run on run route-1
-(`runs/route.rst`, `runs/excerpts/signoff_route1.txt`), the flow at
-commit d395836 with the sign-off configuration of commit 6cff797, and
-from the own scripts on that database. The SRAM has a typical-only
-timing view, so paths through it are estimates. Since route-1 the grid,
-the settle registers, the scan stitching and a timing ECO stage have
-changed; run route-3 carries them and is not yet measured.
+Figures come from the recorded full sign-off run on run route-3
+(`runs/route.rst`, `runs/excerpts/signoff_route3.txt`, `runs/signoff.csv`),
+the flow of commit aacf01a taken on from its global route with the
+fill step of commit 65ceb8f, read with the sign-off configuration of
+commit 65ceb8f, and from the own scripts on that database. The SRAM has
+a typical-only timing view, so paths through it, and the SRAM share of
+power and IR drop, are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`) | met |
 | Latency | fixed, at most 100 enabled cycles | 85 for every beat of all 12 runs | met |
-| Bit-exact against the model | every east output in every cycle | 12 of 12 runs pass on the RTL, the synthesized and the final netlist | met |
+| Bit-exact against the model | every east output in every cycle | 12 of 12 runs pass on the RTL, the synthesized and the final netlist, from random and all-ones starts | met |
+| Equivalence | final netlist equal to synthesis and RTL | proved, 16 of 44,236 points by 20,000 random cycles | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 96.7% and 90% | met |
-| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +4.1 ps | met |
-| Hold | 8 ps uncertainty, SS and FF | -1.3 ps at SS on 4 SRAM read paths | missed, ECO stage added since |
+| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +50.2 ps | met |
+| Hold | 8 ps uncertainty, SS and FF | worst hold slack +0.55 ps | met |
 | Ring clock, scan shift | 10 ns | met in both modes | met |
-| Utilization, outline | 52% to start, height to width 2:3 | 53.1% at the floorplan, 57.8% placed; core 222.264 x 148.230 um | near |
-| Cells | about 50,000 placed | 46,013 synthesized, 57,994 placed after the tree and repair | over plan by the hold cells |
-| SLVT share | at most 28% of logic instances | 5.2% (2,993 of 57,994) | met |
-| Skew | 80 ps; port registers within 44.45 ps at sign-off, 30 ps planned | 83.9 ps at SS (own script); 4 port registers 56 to 58 ps from the mean | missed |
-| Clock slew | 60 ps at TT | up to 171 ps on 73 of 14,100 clock pins | missed |
-| SRAM clock advance | at least 45 ps at FF | 116 to 141 ps at SS, no hold cell on SRAM inputs; FF not run on route-1 | met at SS |
+| Utilization, outline | 52% to start, height to width 2:3 | 53.1% at the floorplan, 58% placed; core 222.264 x 148.230 um | near |
+| Cells | about 50,000 placed | 46,113 synthesized, 58,962 logic instances after the tree and repair | over plan by the hold cells |
+| SLVT share | at most 28% of logic instances | 5.1% (2,998 of 58,962) | met |
+| Skew | 80 ps; port registers within 44.45 ps at sign-off, 30 ps planned | 58.6 ps at SS (own script); port registers pass at SS, TT and FF | met |
+| Clock slew | 60 ps at TT | up to 167 ps on 49 of 14,102 clock pins | missed |
+| Slew, port buffers | Liberty's limits; a buffer at each port | 10 pins up to 339 ps (limit 320); 15 scan outputs unbuffered | missed |
+| SRAM clock advance | at least 45 ps at FF | 130 to 173 ps at SS; no hold cell on SRAM inputs | met |
 | Routing | no overflow, no violation | overflow 0; 0 router violations, no open or short | met |
-| DRC, LVS | no class beyond a stock block's | 123 M6.W.2 markers from the grid's via stacks; LVS connectivity clean | missed, grid changed since |
-| Scan shift simulation | every chain shifts | 16 clk chains and the ring chain shift (stitched netlist) | met |
+| DRC, LVS | no class beyond a stock block's | clean in the sampled windows (74 of 368); LVS connectivity clean | met |
+| Scan shift simulation | every chain shifts | 16 clk chains and the ring chain of 208 shift on the final netlist | met |
 | Four-state simulation | no control output unknown after reset | none unknown over 320 cycles | met |
-| IR drop | 3% a rail, 3 mW a macro | 3.45% VDD, 3.82% VSS, with 6.3 mW a macro | missed |
-| Power | none set | 99.1 mW on the workload at TT | measured |
-| Sign-off | SIGNOFF PASS at SS and FF | 23 checks pass; rtl, ir, drc, slack, clocks, electrical open | open |
+| IR drop | 3% a rail, 3 mW a macro | 2.23% VDD, 2.97% VSS, with 6.3 mW a macro | met |
+| Power | none set | 99.5 mW on the workload at TT | measured |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF OPEN: clocks and electrical open, every other check passes | open |
 
-The design is **not signed off**. The specification, the model, the RTL and the bench are
-complete and pass; the flow runs to a routed GDS with its own floorplan,
-pin, macro, grid, scan, clock, routing and ECO hooks; and the hand-off
-views are built by `make handoff`. `signoff/pending` lists every check
-that the last full run missed, with its figure. The misses that remain
-after the changes since route-1 are expected in clock slew and port
-skew on the LLR buffer's staging groups, whose flops spread along the
-macro rows, and in IR drop, where each SRAM draws its Liberty power plus
-the 3 mW that the limits add (6.3 mW against the specification's 3 mW).
-Of the drawn mutants, three survive while both bars pass: an S0
-partial-sum inversion that cancels over the 68 beats of a frame, and
-two removals of a crossing's re-request that the specification's
-minimum reset length and the threshold's resend make unobservable at
-the ports.
+The design is **not signed off**. The full run passes every check but
+two: clock pin slew at TT on the leaves of the LLR buffer's staging
+groups, whose flops spread along the macro rows beside the SRAM pins
+they drive, and slew on a few long scan links with the missing scan
+output buffers. Both stand in `signoff/pending` with their figures. A
+timing ECO stage that added the port and slew buffers was tried on the
+routed database and taken out, because its incremental route started
+over on the whole block (`runs/route.rst`). The route-3 database was
+carried from its global route to the end by hand after the flow changed
+only in later stages, so `make signoff` from a clean checkout rebuilds
+it with the same files but has not yet been run end to end in one go.
+Each SRAM draws its Liberty power (3.3 mW) plus the 3 mW that the limits
+add, so the IR drop is taken at 6.3 mW a macro against the
+specification's 3 mW. Of the drawn mutants, three survive while both
+bars pass: an S0 partial-sum inversion that cancels over the 68 beats of
+a frame, and two removals of a crossing's re-request that the
+specification's minimum reset length and the threshold's resend make
+unobservable at the ports. Hand-off views are written by `make handoff`
+and were built from route-3.
 
 ## RTL freeze
 
