@@ -30,11 +30,11 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # Floorplan
-# The outline comes from the first synthesis (make outline): 7,079 um2 of
-# cells and 9,337 um2 of macros give (7,079 * 1.10 + 9,337) / 0.52 = 32,931
-# um2 of core at 2:3, with four rows of margin to the die edge.
-export CORE_AREA = 1.080 1.080 223.344 149.310
-export DIE_AREA = 0 0 224.424 150.390
+# The outline frozen with the RTL: 17,493 um2 of cells and macros at the
+# floorplan at 52% utilization give a core of 224.640 x 149.850 um at 2:3,
+# with four rows of margin to the die edge (die 226.800 x 152.010 um).
+export CORE_AREA = 1.080 1.080 225.720 150.930
+export DIE_AREA = 0 0 226.800 152.010
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -63,16 +63,22 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # Hold inside the block reads a few ps worse in flat timing at the top.
 export HOLD_SLACK_MARGIN = 10
 
+# Routed slew came out up to 6% over the Liberty limit on nets that the
+# placement estimate passed, so repair aims 20% under it.
+export SLEW_MARGIN = 20
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_prepare.tcl
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 
 # Stages rebuilt when a hook that the stock rules do not list has changed
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(POST_FLOORPLAN_TCL) $(LAYER_PARASITICS_FILE)
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_procs.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/scan_procs.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

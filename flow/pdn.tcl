@@ -35,7 +35,12 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM macros
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2.0 2.0 2.0 2.0}
+# The core grid stops at the macro grid's halo. The placement halo keeps
+# cells 2 um from a macro, and the row rail at that edge needs the core's M5
+# straps and their vias: with a grid halo of 2 um as well, the rail beside
+# each macro edge had neither, fed only from the channels, and it read the
+# worst drop of both rails. A grid halo of 1 um reaches it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -89,3 +89,9 @@ max = 100
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: 52% utilization of the frozen netlist at height to
+# width 2:3 gives a die of 226.800 x 152.010 um
+[[goal]]
+figure = "die_area_um2"
+max = 34476
