@@ -68,7 +68,7 @@ clean:
 SIGNOFF_CONFIG = signoff/reuss_fec.toml
 CHECKS = $(BUILD)/checks
 
-.PHONY: ci ci-model ci-bench ci-early ci-xprop ci-scan check-vt signoff
+.PHONY: ci ci-model ci-bench ci-early ci-xprop ci-scan check-vt census signoff
 
 ci:
 	@mkdir -p $(CHECKS)
@@ -102,6 +102,12 @@ VT_ODB ?= $(RESULTS)/5_1_grt.odb
 check-vt:
 	DATABASE=$(VT_ODB) openroad -exit -no_init scripts/check_vt_mix.tcl
 
+# Instance counts by kind, and hold cells by the pin they serve
+CENSUS_ODB ?= $(RESULTS)/6_final.odb
+
+census:
+	DATABASE=$(CENSUS_ODB) openroad -exit -no_init scripts/cell_census.tcl
+
 # Whole flow to GDS and the hand-off views, then the full sign-off run and
 # the own checks. Every step runs even after a miss, and the target fails if
 # any of them failed; the run's misses stand in signoff/pending.
@@ -116,6 +122,7 @@ signoff: finish handoff
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(FINAL_ODB) || failed=1; \
 	$(MAKE) --no-print-directory clock-skew CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory census || failed=1; \
 	test $$failed -eq 0
 
 # Global route, and the clock tree held to its targets at SS and FF

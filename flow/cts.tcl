@@ -85,6 +85,88 @@ foreach {pin x y} $sram_buffers {
 }
 estimate_parasitics -placement
 
+# Long leaves
+# The tree builder legalizes a buffer that it wanted over a macro to the
+# macro's edge, and some of its nets then reach flops 40 to 70 um away along
+# the macro rows; routed, their clock pins saw up to 167 ps of slew at TT,
+# while the placement estimate read 70 ps. Every clock pin further than
+# leaf_reach from its driver gets a buffer near its group, so that no leaf
+# wire is long. A macro clock pin is one such group on its own.
+set leaf_reach [expr {20.0 * $units}]
+set leaf_group [expr {15.0 * $units}]
+proc clock_driver {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {$master in $::env(CTS_BUF_LIST) || [string match ICG* $master]}]
+}
+proc clock_load {pin} {
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    set name [[$pin getMTerm] getName]
+    return [expr {([$master isBlock] && $name eq "clk") || ($name eq "CLK" && ![clock_driver $inst])
+        || ($name eq "CLK" && [string match ICG* [$master getName]])}]
+}
+set leaf_buffers 0
+set leaf_pins 0
+foreach inst [$block getInsts] {
+    if {![clock_driver $inst]} {
+        continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    lassign [$output getAvgXY] ok driver_x driver_y
+    set far {}
+    foreach pin [[$output getNet] getITerms] {
+        if {![$pin isInputSignal] || ![clock_load $pin]} {
+            continue
+        }
+        lassign [$pin getAvgXY] ok x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+            lappend far [list $pin $x $y]
+        }
+    }
+    # Groups of far pins, each within leaf_group of its first pin
+    set groups {}
+    foreach entry [lsort -real -index 1 $far] {
+        lassign $entry pin x y
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex [lindex $groups $i] 0] first first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $leaf_group} {
+                lset groups $i [concat [lindex $groups $i] [list $entry]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $entry]
+        }
+    }
+    foreach group $groups {
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $group {
+            lassign $entry pin x y
+            lappend loads [get_pins [$pin getName /]]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $group]
+        # A fifth of the way from the group's centre back to the driver
+        set x [expr {($sum_x / $count * 0.8 + $driver_x * 0.2) / $units}]
+        set y [expr {($sum_y / $count * 0.8 + $driver_y * 0.2) / $units}]
+        set cell [expr {$count > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+            -buffer_name clock_leaf_buffer -net_name clock_leaf
+        incr leaf_buffers
+        incr leaf_pins $count
+    }
+}
+puts "Long leaves: $leaf_buffers buffers for $leaf_pins clock pins beyond [expr {$leaf_reach / $units}] um"
+estimate_parasitics -placement
+
 # The wire to the macro is slow at FF, where the cells are fast. A macro
 # still less than 55 ps ahead there moves its buffer one tree level up.
 set register_mean [mean_clock_arrival clk fast]
@@ -143,11 +225,50 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gate delay buffers: $gate_buffers"
 
+# Chains in leaf order, now that the leaves are built
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
+
+# Port buffers
+# Every output port is driven by a buffer of its own. The scan outputs get
+# theirs here, since the chains reach them only after placement's port
+# buffering. Were they kept from repair, hold repair could not buffer the
+# port nets, so the post-route ECO adds any that a later repair removes.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set net [$port getNet]
+    set driver NULL
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver $pin
+        }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set name [string map {[ _ ] _} [$port getName]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "port_buffer_$name"]
+        set port_net [odb::dbNet_create $block "port_net_$name"]
+        $port disconnect
+        $port connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        set box [[lindex [$port getBPins] 0] getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
+    }
+}
+puts "Port buffers added: $port_buffers"
+
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 estimate_parasitics -placement
+
+# Slew and load of the new scan links, with the margin of the configuration
+repair_design_helper
 
 # Timing repair
 # The platform bars every xp cell, which includes the HB delay cells. Hold
