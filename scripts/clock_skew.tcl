@@ -68,32 +68,35 @@ if {$skew > $skew_limit} {
 }
 
 # Port registers
-# Every register that an input port reaches or that reaches an output port,
-# scan ports aside, whose paths scan_en switches off in this mode
-set clock_ports [get_ports {clk ring_clk}]
-set inputs {}
-foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$port ni $clock_ports && ![string match scan_* $name] && $name ne "ring_scan_in"} {
-        lappend inputs $port
-    }
-}
-set outputs {}
-foreach port [all_outputs] {
-    set name [get_full_name $port]
-    if {![string match scan_* $name] && $name ne "ring_scan_out"} {
-        lappend outputs $port
-    }
-}
+# Picked as in sign-off. Every input but the clocks counts, scan ports
+# included, and so does the fan-in of every output. A path under
+# set_max_delay is left out because its bound ignores clock latency, which
+# drops the first flop of the rst_n synchronizer.
 set port_cells {}
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend port_cells [get_cells -of_objects [get_property $path endpoint]]
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+        -group_path_count 10000000 -endpoint_path_count 1] {
+    if {![$path is_path_delay] && ([$path is_check] || [$path is_latch_check])} {
+        lappend port_cells [get_cells -of_objects [get_property $path endpoint]]
+    }
 }
-foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-    lappend port_cells [get_cells -of_objects [get_property $path startpoint]]
+
+set output_pins {}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+        -group_path_count 10000000 -endpoint_path_count 1] {
+    if {[$path is_output_delay]} {
+        lappend output_pins [get_property $path endpoint]
+    }
 }
+if {[llength $output_pins] == 0} {
+    puts "MISS no output port has an output delay"
+    exit 1
+}
+foreach pin [get_fanin -to $output_pins -flat -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+        lappend port_cells [get_cells -of_objects $pin]
+    }
+}
+
 set port_registers {}
 foreach cell $port_cells {
     set name [get_full_name $cell]
