@@ -123,6 +123,7 @@ signoff: finish handoff
 	$(MAKE) --no-print-directory clock-skew CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory census || failed=1; \
+	$(MAKE) --no-print-directory check-views || failed=1; \
 	test $$failed -eq 0
 
 # Global route, and the clock tree held to its targets at SS and FF

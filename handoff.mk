@@ -92,3 +92,41 @@ $(HANDOFF)/reuss_fec_shift.sdc: $(HANDOFF_SPEFS) $(HANDOFF_INPUTS) constraints/s
 	$(CONSTRAINT_VIEW) RUN_LOG_NAME_STEM=handoff_shift_sdc SIGNOFF_MODE=shift \
 		HANDOFF_SDC=$(SOURCE)/constraints/shift.sdc HANDOFF_FILE=$@.partial
 	mv $@.partial $@
+
+# Check of the views as the top will read them
+# The views are checked where they stand and never rebuilt here. Flat
+# timing reads the hand-off netlist with the final database's parasitics.
+VIEWS ?= $(HANDOFF)
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_SPEF ?= $(RESULTS)/6_final.spef
+VIEWS_CHECKS = $(WORK_HOME)/check_views
+PYTHON_EXE ?= python3
+
+CHECK_VIEW = $(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/check_views.tcl \
+	VIEWS=$(abspath $(VIEWS)) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) VIEWS_CHECKS=$(VIEWS_CHECKS)
+
+.PHONY: check-views
+
+check-views: sources
+	@rm -rf $(VIEWS_CHECKS)
+	@mkdir -p $(VIEWS_CHECKS)
+	@failed=0; \
+	for view in reuss_fec.gds reuss_fec.lef reuss_fec.v reuss_fec_ss.spef reuss_fec_ff.spef \
+		reuss_fec_ss.lib reuss_fec_ff.lib reuss_fec_func.sdc reuss_fec_shift.sdc; do \
+		test -s $(VIEWS)/$$view || { echo "FAIL $(VIEWS)/$$view is missing"; failed=1; }; \
+	done; \
+	$(CHECK_VIEW) RUN_LOG_NAME_STEM=check_views_layout VIEWS_STEP=layout || failed=1; \
+	$(PYTHON_EXE) scripts/check_views.py gds $(VIEWS)/reuss_fec.gds $(VIEWS)/reuss_fec.lef || failed=1; \
+	for corner in slow fast; do \
+		for mode in func shift; do \
+			for side in flat model; do \
+				$(CHECK_VIEW) RUN_LOG_NAME_STEM=check_views_$${side}_$${corner}_$$mode VIEWS_STEP=timing \
+					VIEWS_SIDE=$$side VIEWS_CORNER=$$corner SIGNOFF_MODE=$$mode \
+					VIEWS_SDC=$(SOURCE)/constraints/$$mode.sdc || failed=1; \
+			done; \
+		done; \
+	done; \
+	$(PYTHON_EXE) scripts/check_views.py timing $(VIEWS_CHECKS) || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "VIEWS PASS $(VIEWS)"; else echo "VIEWS FAIL $(VIEWS)"; fi; \
+	test $$failed -eq 0

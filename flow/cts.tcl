@@ -91,7 +91,10 @@ estimate_parasitics -placement
 # the macro rows; routed, their clock pins saw up to 167 ps of slew at TT,
 # while the placement estimate read 70 ps. Every clock pin further than
 # leaf_reach from its driver gets a buffer near its group, so that no leaf
-# wire is long. A macro clock pin is one such group on its own.
+# wire is long. Where the driver is a tree buffer, the new one is fed from
+# the driver's own input, which keeps the group's count of buffers and so
+# its latency. A macro clock pin is a group on its own and keeps the added
+# buffer, since its branch is set afterwards.
 set leaf_reach [expr {20.0 * $units}]
 set leaf_group [expr {15.0 * $units}]
 proc clock_driver {inst} {
@@ -107,6 +110,8 @@ proc clock_load {pin} {
 }
 set leaf_buffers 0
 set leaf_pins 0
+set leaf_promoted 0
+set promotions {}
 foreach inst [$block getInsts] {
     if {![clock_driver $inst]} {
         continue
@@ -158,13 +163,30 @@ foreach inst [$block getInsts] {
         set x [expr {($sum_x / $count * 0.8 + $driver_x * 0.2) / $units}]
         set y [expr {($sum_y / $count * 0.8 + $driver_y * 0.2) / $units}]
         set cell [expr {$count > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-            -buffer_name clock_leaf_buffer -net_name clock_leaf
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+            -buffer_name clock_leaf_buffer -net_name clock_leaf]
+        set macro_pin 0
+        foreach entry $group {
+            if {[[[[lindex $entry 0] getInst] getMaster] isBlock]} {
+                set macro_pin 1
+            }
+        }
+        set driver_input [$inst findITerm A]
+        if {!$macro_pin && $driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
+            lappend promotions [list [sta::sta_to_db_inst $buffer] [$driver_input getNet]]
+        }
         incr leaf_buffers
         incr leaf_pins $count
     }
 }
-puts "Long leaves: $leaf_buffers buffers for $leaf_pins clock pins beyond [expr {$leaf_reach / $units}] um"
+foreach promotion $promotions {
+    lassign $promotion buffer net
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    incr leaf_promoted
+}
+puts "Long leaves: $leaf_buffers buffers for $leaf_pins clock pins beyond [expr {$leaf_reach / $units}] um, $leaf_promoted fed from their driver's input"
 estimate_parasitics -placement
 
 # The wire to the macro is slow at FF, where the cells are fast. A macro

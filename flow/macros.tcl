@@ -56,10 +56,15 @@ dict for {bank inst} $banks {
 # same band keeps the global placer's cells there too.
 set keep_out_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
 set keep_out_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+# The keep-outs stop at the core, or the ones of the macros that sit on
+# the core's edge would reach past the die and widen the GDS.
+set core_box [$block getCoreArea]
 dict for {bank inst} $banks {
     set box [$inst getBBox]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out_x}] [expr {[$box yMin] - $keep_out_y}] \
-        [expr {[$box xMax] + $keep_out_x}] [expr {[$box yMax] + $keep_out_y}]
+    odb::dbBlockage_create $block [expr {max([$box xMin] - $keep_out_x, [$core_box xMin])}] \
+        [expr {max([$box yMin] - $keep_out_y, [$core_box yMin])}] \
+        [expr {min([$box xMax] + $keep_out_x, [$core_box xMax])}] \
+        [expr {min([$box yMax] + $keep_out_y, [$core_box yMax])}]
 }
 
 # Channel blockages

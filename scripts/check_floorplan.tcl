@@ -106,11 +106,16 @@ dict for {bank inst} $macros {
             check {![overlaps $keep_out [$other getBBox]]} "[$other getName] lies in the keep-out of $name"
         }
     } else {
+        # Outside the core there are no rows, so the blockage need only
+        # cover the keep-out within it.
+        lassign $keep_out left bottom right top
+        set inside [list [expr {max($left, [$core xMin])}] [expr {max($bottom, [$core yMin])}] \
+            [expr {min($right, [$core xMax])}] [expr {min($top, [$core yMax])}]]
         set covered 0
         foreach blockage [$block getBlockages] {
             set area [$blockage getBBox]
-            if {![$blockage isSoft] && [$area xMin] <= [lindex $keep_out 0] && [$area yMin] <= [lindex $keep_out 1] \
-                    && [$area xMax] >= [lindex $keep_out 2] && [$area yMax] >= [lindex $keep_out 3]} {
+            if {![$blockage isSoft] && [$area xMin] <= [lindex $inside 0] && [$area yMin] <= [lindex $inside 1] \
+                    && [$area xMax] >= [lindex $inside 2] && [$area yMax] >= [lindex $inside 3]} {
                 set covered 1
             }
         }

@@ -92,6 +92,11 @@ switch $view {
         proc set_driving_cell {args} {}
         set ::clock_tree_built 1
         read_sdc $::env(FUNC_SDC)
+
+        # The block's own 5% on-chip variation goes into its arcs, as its
+        # timing was signed off with it.
+        set_timing_derate -early 0.95
+        set_timing_derate -late 1.05
         report_worst_slack -max
         report_worst_slack -min
 
