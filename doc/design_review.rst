@@ -5,8 +5,10 @@ Reuss-FEC design review findings
 The table lists the faults found in the plan by working concrete cases
 through it, first before design work (R rows) and then in a second
 reading of the plan (S rows; S4 came up while the model was written).
-Each row gives the failing case, its severity, the fix, and the bench
-run or flow run that covers it. Bench runs are named by their ``+test``
+S5 to S7 answer the three survivors of the mutants check, which no test
+within the interface specification can catch. Each row gives the failing
+case, its severity, the fix or the reason for none, and the bench run or
+flow run that covers it. Bench runs are named by their ``+test``
 argument.
 
 .. list-table::
@@ -149,3 +151,61 @@ argument.
      - ``INVALID`` counts codewords whose hard decision is invalid
        (nonzero syndrome, even parity).
      - counter checks of ``lanerate``, ``alternate`` and ``aborts``
+   * - S5
+     - Mutant survivor 90: the synchronized ``ring_rst_n`` no longer
+       resets ``confirm_second`` of the snapshot crossing
+       (``cdc_handshake``).
+     - none
+     - None, since no port or specified register can see it. Without its
+       reset, ``confirm_second`` takes ``confirm_first`` at every edge.
+       The reset clears ``confirm_first`` at its first edge, so
+       ``confirm_second`` is 0 from the second reset edge on and differs
+       from the design only in the cycle between. In that cycle the reset
+       still holds. ``src_ready`` is low because ``settle`` was cleared,
+       and the request stays at 0, so the busy bit, the counter copies
+       and the ring port are unchanged. The difference needs an internal
+       ring reset of one edge, that is ``ring_rst_n`` low for less than 2
+       ``ring_clk`` cycles. The specification's minimum of 4 ``ring_clk``
+       cycles gives at least 3 reset edges.
+     - ``cross_resets`` (ring resets of the minimum length in each
+       ``ring_clk`` cycle of a snapshot, then the next snapshot held to
+       its delay), ``ring_resets``
+   * - S6
+     - Mutant survivor 105: ``confirm_second`` of the threshold crossing
+       stuck at 0, so the crossing never repeats a cut transfer.
+     - none
+     - None, since the interface specification leaves the difference
+       free. The ring side starts a threshold transfer whenever the
+       crossing is ready, so the request rises at the same edges with or
+       without the repeat. The mutant only lets ``src_ready`` rise at the
+       check edge after ``rst_n`` has cut the acknowledge, and that
+       reloads the send register. The repeated transfer then carries the
+       present ring register instead of the value loaded for the cut one.
+       The two differ only when ``THRESHOLD`` was written while the cut
+       transfer was in flight. The ``clk`` copy then skips the older value
+       and holds the written one 6 ``ring_clk`` cycles sooner. After
+       ``rst_n`` the copy may skip values, and only the time by which it
+       equals the ring register is bounded, which the mutant meets
+       earlier.
+     - ``cross_resets`` (``rst_n`` in each ``clk`` cycle of the first
+       threshold transfer after a ring reset, with a write while it is in
+       flight, then the copy held to the ``rst_n`` delay)
+   * - S7
+     - Mutant survivor 8: bit 7 of the partial S0 sum of RS codeword 0
+       (``u_syndrome.partial_5``, root 0) inverted in every beat.
+     - none
+     - None, since no input changes an output while ``scan_en`` is low.
+       S0 weighs every beat with alpha^0 = 1, so its accumulator is the
+       XOR of the frame's partial sums, and the mutant adds 0x080 once
+       for each beat that it takes. A frame start loads the first partial
+       sum, and each later valid beat of the frame adds one. Clean flags
+       are written only at the frame's 68th valid beat, because a beat
+       with ``west_valid`` low aborts the frame and a held cycle moves
+       neither the framing nor the accumulator. The 68 inversions cancel
+       in GF(2^10), and nothing else reads the accumulator. For roots 1 to
+       3 the accumulator is multiplied by alpha^(8j) at each beat, so
+       there an inverted bit would not cancel. The proof needs the parity
+       of the 68-beat framing count, which is why the mutants check does
+       not finish it.
+     - no test can catch it; clean flags are checked bit-exact in
+       ``alternate``, ``aborts`` and ``resets``

@@ -248,20 +248,107 @@ then the counts since the reset. A reset that begins while a snapshot is
 pending depends on whether the ``clk`` domain has copied its counters
 yet. If it has, the copy reaches the ring domain during the reset, with
 the counts from before it. If it has not, the snapshot stays pending as
-above. Either way busy clears within 8 ``ring_clk`` cycles after the
-later of the write's data byte and the release of ``rst_n``. Within 16
-``ring_clk`` cycles after the release, the ``clk`` copy of ``THRESHOLD``
-is again equal to the ring register.
+above. Either way busy clears, and the ``clk`` copy of ``THRESHOLD``
+is again equal to the ring register, within the delays given under
+Crossing delays below.
 
 A reset of the ``ring_clk`` domain alone drops any packet passing the
 node and returns ``THRESHOLD`` to 2. The ``clk`` domain keeps decoding,
-and within 16 ``ring_clk`` cycles after the release its copy of
-``THRESHOLD`` is 2 as well. A snapshot that was pending is abandoned, and
-the busy bit and the counter copies read 0.
+and its copy of ``THRESHOLD`` returns to 2 as well, within the delay
+given below. A snapshot that was pending is abandoned, and the busy bit
+and the counter copies read 0.
 
 A reset of either domain in any cycle of a transfer between the clocks
 leaves both sides of the crossing ready for the next transfer. At worst
 the transfer that was cut is repeated.
+
+Crossing delays
+---------------
+
+``THRESHOLD`` and the snapshot cross on two copies of one four-phase
+handshake. The ring side raises a request, and for ``THRESHOLD`` it loads
+the value to send at the same edge. The request passes a two-flop
+synchronizer into the ``clk`` domain, which takes the value or copies
+its counters in the cycle after it sees the request, and raises the
+acknowledge. The acknowledge passes a two-flop synchronizer back and the
+ring side drops the request. Two ``ring_clk`` cycles later the ring side
+checks that the acknowledge was still up when it dropped the request,
+and repeats the transfer if it was not. It is ready for the next
+transfer once the falling acknowledge has crossed back.
+
+In RTL and gate-level simulation a synchronizer output follows its input
+at the second edge of its own clock. A transfer then takes exactly 6
+``ring_clk`` cycles from one request to the next: 3 until the request
+drops and 3 for the check and the falling acknowledge. The ``clk``
+domain takes the data at most 3 ``clk`` cycles after the request rises.
+``THRESHOLD`` is sent again whenever the crossing is ready, so a write
+leaves with the next transfer.
+
+A ``rst_n`` pulse that clears the acknowledge just before the ring side
+drops the request gives the longest delays. The check then fails, and
+two ``ring_clk`` cycles later the transfer is repeated with the value it
+carried. A value written during the cut transfer leaves with the one
+after the repeat, 8 ``ring_clk`` cycles after the request dropped. The
+first ``clk`` cycle out of that reset began less than one ``clk`` cycle
+before the request dropped, because the acknowledge rises again at the
+end of that cycle. So the ``clk`` copy holds the value 8 ``ring_clk`` +
+4 ``clk`` cycles after that edge at the latest, and a pending snapshot
+clears busy 8 ``ring_clk`` + 1 ``clk`` cycles after it. After
+``ring_rst_n`` the ring side waits two cycles for the acknowledge
+synchronizer, which has no reset, so the first transfer starts on the
+third ``ring_clk`` edge out of reset and carries ``THRESHOLD`` at 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Counted from the edge that
+     - Result
+     - Simulation
+     - Silicon
+   * - ``THRESHOLD`` write
+     - takes the data byte
+     - the ``clk`` copy holds the value
+     - 6 ``ring_clk`` + 3 ``clk``
+     - 8 ``ring_clk`` + 4 ``clk``
+   * - ``rst_n`` alone
+     - starts the first ``clk`` cycle out of reset
+     - the ``clk`` copy equals the ring register
+     - 8 ``ring_clk`` + 4 ``clk``
+     - 10 ``ring_clk`` + 5 ``clk``
+   * - ``ring_rst_n`` alone
+     - starts the first ``ring_clk`` cycle out of reset
+     - the ``clk`` copy is 2
+     - 3 ``ring_clk`` + 3 ``clk``
+     - 3 ``ring_clk`` + 4 ``clk``
+   * - ``SNAPSHOT`` write
+     - takes the data byte
+     - busy reads 0 and the counter copies hold the counts
+     - 6 ``ring_clk``
+     - 8 ``ring_clk``
+   * - ``rst_n`` alone, snapshot pending
+     - starts the first ``clk`` cycle out of reset
+     - busy reads 0 and the counter copies hold the counts
+     - 8 ``ring_clk`` + 1 ``clk``
+     - 10 ``ring_clk`` + 1 ``clk``
+
+A beat that enters the east port flops after the delay has passed uses
+the new copy, and a read whose data byte is taken after it returns busy
+clear. A beat or read on the last edge of the delay may still see the old
+state. In silicon the first flop of a synchronizer can go metastable and
+settle late, which costs one more cycle of its clock. The last column
+counts that at every synchronizer on the path, while the testbench checks
+the simulation column.
+
+When several of these events fall close together, each delay runs from
+its own event and the result holds once the last of them has passed. For
+example, when the data byte of a ``THRESHOLD`` write is taken 2
+``ring_clk`` cycles after the first ``clk`` cycle out of reset began, the
+``clk`` copy holds the value 8 ``ring_clk`` + 4 ``clk`` cycles after that
+edge, one ``clk`` cycle after the write's own delay ends. After
+``ring_rst_n`` the node takes the data byte of its first packet on the
+fifth ``ring_clk`` edge out of reset at the earliest, so a write after a
+ring reset simply has its own delay.
 
 Register ring
 =============
@@ -376,9 +463,8 @@ are then copied into the ring domain, where the busy bit clears. The copy
 takes the counters as they stand at that edge, before any increment of
 the same edge. While busy is set, every counter address reads 0, so a
 counter read returns either fresh data or zero with busy visible. Busy
-clears within 8 ``ring_clk`` cycles of the write's data byte unless the
-``clk`` domain is in reset. A snapshot written while busy is set is
-merged with the pending one.
+clears within the delays given under Crossing delays. A snapshot written
+while busy is set is merged with the pending one.
 
 A snapshot taken after the last beat of a sequence has left the east
 port counts every event of that sequence.
@@ -388,8 +474,8 @@ Threshold
 
 A write to ``THRESHOLD`` changes the ring register at once. The ring
 domain sends its value to the ``clk`` domain again whenever the crossing
-is idle, so the ``clk`` copy equals the ring register within 16
-``ring_clk`` cycles after a write or after either reset ends. A beat
+is idle, so the ``clk`` copy follows a write, and recovers after either
+reset, within the delays given under Crossing delays. A beat
 uses the copy that holds when it enters the east port flops, so a change
 with beats in flight applies to some of them: every beat before a
 certain one uses the old value and every beat from it on uses the new.
@@ -404,7 +490,7 @@ Where requests meet
      - Outcome
    * - Threshold write with beats in flight
      - the old value for earlier beats and the new one for later beats,
-       switching once, at a beat that is free within the window above
+       switching once, at a beat that is free within the write's delay
    * - Snapshot against a counter increment at the same edge
      - the snapshot holds the count before that increment
    * - Snapshot while a snapshot is busy
@@ -417,8 +503,13 @@ Where requests meet
        the copy lands after the reset with the counts since the reset
    * - ``ring_rst_n`` during a snapshot
      - the snapshot is abandoned; busy and the copies read 0
-   * - Either reset in any cycle of a threshold transfer
-     - the transfer is repeated; the copy matches within the window
+   * - ``rst_n`` in any cycle of a threshold transfer
+     - the copy is 2, then it may show, in the order written, the value
+       that it held before the reset and any value written after that one,
+       until it equals the ring register within the ``rst_n`` delay
+   * - ``ring_rst_n`` in any cycle of a threshold transfer
+     - the copy may still take a value that was in flight, then it is 2
+       within the ``ring_rst_n`` delay
    * - SRAM write and read of one entry
      - never in one cycle; an entry is read ``2K - 1`` enabled cycles
        after it was written, and rewritten 128 cycles after

@@ -34,6 +34,7 @@ module reuss_fec_tb;
   localparam int RESET_BOTH = 2;
   localparam int AFTER_THRESHOLD = 0;
   localparam int AFTER_SNAPSHOT = 1;
+  localparam int AFTER_RING_RELEASE = 2;
   localparam int LONG_RESET = 150;
 
   // ports
@@ -139,6 +140,7 @@ module reuss_fec_tb;
   int flagged_at_edge = 0;
   int flagged_at_reset = 0;
   realtime clk_reset_time = 0;
+  realtime east_load_time = 0;
 
   // The clk copy of THRESHOLD steps through threshold_sequence and never goes back.
   int threshold_sequence [$] = '{2};
@@ -149,7 +151,13 @@ module reuss_fec_tb;
   int threshold_previous = 2;
   int decisive_beats = 0;
   int decisive_total = 0;
-  realtime threshold_window_length = 0;
+
+  // crossing delays of the interface specification, in RTL simulation
+  realtime threshold_write_delay = 0;
+  realtime threshold_clk_reset_delay = 0;
+  realtime threshold_ring_reset_delay = 0;
+  realtime snapshot_write_delay = 0;
+  realtime snapshot_clk_reset_delay = 0;
 
   // ring model
   bit ring_sync1 = 1'b1;
@@ -168,6 +176,7 @@ module reuss_fec_tb;
   bit expect_ring_known = 1'b1;
   int ring_threshold = 2;
   realtime ring_edge_time = 0;
+  realtime ring_release_time = 0;
   realtime last_execute_time = 0;
   realtime snapshot_write_time = 0;
   int flagged_at_request = 0;
@@ -218,7 +227,11 @@ module reuss_fec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
-    threshold_window_length = 16.0 * RING_PERIOD + 3.0 * period_ns;
+    threshold_write_delay = 6.0 * RING_PERIOD + 3.0 * period_ns;
+    threshold_clk_reset_delay = 8.0 * RING_PERIOD + 4.0 * period_ns;
+    threshold_ring_reset_delay = 3.0 * RING_PERIOD + 3.0 * period_ns;
+    snapshot_write_delay = 6.0 * RING_PERIOD;
+    snapshot_clk_reset_delay = 8.0 * RING_PERIOD + period_ns;
     forever begin
       #(period_ns - clk_high_ns);
       clk = 1'b1;
@@ -227,7 +240,8 @@ module reuss_fec_tb;
     end
   end
 
-  // The ring clock starts at 3.3 ns so that its edges never line up with clk.
+  // The ring clock starts at 3.3 ns. On the 1 ps time base its edges still meet a
+  // rising clk edge once in 4.4 us, and the crossing bounds allow for that.
   initial begin
     #3.3;
     forever begin
@@ -397,9 +411,10 @@ module reuss_fec_tb;
     end
   endfunction
 
-  function automatic void threshold_extend(input realtime now);
-    if (now + threshold_window_length > threshold_window_end) begin
-      threshold_window_end = now + threshold_window_length;
+  // 1 ps lets a clk edge that falls on the bound itself still show the old value.
+  function automatic void threshold_extend(input realtime now, input realtime delay);
+    if (now + delay + 0.001 > threshold_window_end) begin
+      threshold_window_end = now + delay + 0.001;
     end
   endfunction
 
@@ -407,7 +422,7 @@ module reuss_fec_tb;
     threshold_trim(now);
     threshold_previous = threshold_sequence[threshold_index];
     threshold_sequence.push_back(value);
-    threshold_extend(now);
+    threshold_extend(now, threshold_write_delay);
     decisive_beats = 0;
   endfunction
 
@@ -453,6 +468,24 @@ module reuss_fec_tb;
     return 1'b0;
   endfunction
 
+  // Thresholds from 4 up flag every symbol, since a reliability has two bits.
+  function automatic int flag_level(input int threshold);
+    return threshold < 4 ? threshold : 4;
+  endfunction
+
+  // a THRESHOLD value that flags unlike the final value and the value last seen
+  function automatic int fresh_threshold(input int start);
+    int candidate;
+    for (int i = 0; i < 8; i++) begin
+      candidate = (start + i) % 8;
+      if (flag_level(candidate) != flag_level(threshold_sequence[$])
+          && flag_level(candidate) != flag_level(threshold_sequence[threshold_index])) begin
+        return candidate;
+      end
+    end
+    return start;
+  endfunction
+
   function automatic string threshold_list();
     string text;
     text = "";
@@ -466,6 +499,12 @@ module reuss_fec_tb;
 
   always @(posedge clk) begin
     edge_time = $realtime;
+
+    // The east port flops load only at the end of an enabled cycle, so a beat shown
+    // after held cycles took its flags at the edge that started them.
+    if (cycle_enabled) begin
+      east_load_time = edge_time;
+    end
     reset_flag = !clk_sync2;
     clk_sync2 = clk_sync1;
     clk_sync1 = rst_n;
@@ -501,7 +540,7 @@ module reuss_fec_tb;
         clk_in_reset = 1'b0;
         clk_release_time = edge_time;
         threshold_clk_open = 1'b0;
-        threshold_extend(edge_time);
+        threshold_extend(edge_time, threshold_clk_reset_delay);
       end
       cycle_kind = CYCLE_RESET;
       cycle_enabled = 1'b1;
@@ -612,7 +651,7 @@ module reuss_fec_tb;
                                    clk_cycles, beats_shown - 1, case_name, slot,
                                    symbol_differences(case_out[slot][239:0], east_data), data_source(east_data)));
               end
-              if (!threshold_match(reliability, east_flag, edge_time)) begin
+              if (!threshold_match(reliability, east_flag, east_load_time)) begin
                 mismatch($sformatf("cycle %0d beat %0d (case %s slot %0d): east_flag %06h, expected %06h for threshold in { %s}",
                                    clk_cycles, beats_shown - 1, case_name, slot, east_flag,
                                    flags_for(reliability, threshold_sequence[$]), threshold_list()));
@@ -931,8 +970,9 @@ module reuss_fec_tb;
       end
       if (!ring_next_reset) begin
         ring_in_reset = 1'b0;
+        ring_release_time = ring_edge_time;
         threshold_ring_open = 1'b0;
-        threshold_extend(ring_edge_time);
+        threshold_extend(ring_edge_time, threshold_ring_reset_delay);
       end
     end else if (!ring_in_valid) begin
       node_ready = 1'b1;
@@ -1068,18 +1108,57 @@ module reuss_fec_tb;
 
   // snapshots and counters
 
-  // Polls busy after a snapshot request; busy must clear within 8 ring cycles of the
-  // request or of the clk release, whichever is later.
+  // latest ring edge at which busy may still read set
+  function automatic realtime snapshot_deadline(input realtime requested);
+    realtime deadline;
+    deadline = requested + snapshot_write_delay;
+    if (clk_release_time + snapshot_clk_reset_delay > deadline) begin
+      deadline = clk_release_time + snapshot_clk_reset_delay;
+    end
+    // 1 ps keeps a read on the ring edge of the bound itself on the allowed side.
+    return deadline + 0.001;
+  endfunction
+
+  // Polls busy after a snapshot request. Once the clk domain is out of reset, a poll is
+  // moved onto the first ring edge after the bound, where busy must read clear.
   task automatic wait_snapshot(input realtime requested, output bit cleared_in_reset, output realtime cleared_time);
     logic [7:0] value;
     realtime deadline;
+    realtime landing;
+    int late_edges;
     int polls;
     cleared_in_reset = 1'b0;
     cleared_time = 0;
     polls = 0;
+
+    // Every ring task ends on a falling edge, and a read started there takes its data
+    // byte 4.5 ring cycles later.
+    ring_idle(1);
     forever begin
+      // A clk reset that ends before the next poll would land moves the bound, so it
+      // is waited out. Long resets are polled through, to see busy clear inside them.
+      if ((rst_request > 0 || reset_wait || clk_in_reset)
+          && real'(rst_request + rst_remaining + 3) * period_ns < 4.5 * RING_PERIOD) begin
+        ring_idle(1);
+        continue;
+      end
+
+      landing = $realtime + 4.5 * RING_PERIOD;
+      if (!clk_in_reset && !reset_wait) begin
+        deadline = snapshot_deadline(requested);
+        late_edges = int'($floor((deadline - landing) / RING_PERIOD)) + 1;
+        if (landing < deadline && late_edges < 5) begin
+          ring_idle(late_edges);
+          landing = landing + real'(late_edges) * RING_PERIOD;
+        end
+      end
+
       ring_read(ADDRESS_SNAPSHOT, value);
       polls++;
+      if (last_execute_time < landing - 0.01 || last_execute_time > landing + 0.01) begin
+        bench_error($sformatf("SNAPSHOT poll took its data byte at %0.3f ns, planned for %0.3f ns",
+                              last_execute_time, landing));
+      end
       if (value[7:1] != 0) begin
         mismatch($sformatf("SNAPSHOT read %02h, bits 7:1 must be 0", value));
       end
@@ -1088,10 +1167,14 @@ module reuss_fec_tb;
         cleared_time = last_execute_time;
         break;
       end
-      deadline = (clk_release_time > requested ? clk_release_time : requested) + 8.5 * RING_PERIOD;
-      if (!clk_in_reset && !reset_wait && last_execute_time > deadline) begin
-        mismatch($sformatf("SNAPSHOT busy %0.1f ns after the request", last_execute_time - requested));
-        break;
+      if (!clk_in_reset && !reset_wait) begin
+        deadline = snapshot_deadline(requested);
+        if (last_execute_time > deadline) begin
+          mismatch($sformatf("SNAPSHOT busy %0.1f ns after the request and %0.1f ns after the clk release, at most %0.1f and %0.1f",
+                             last_execute_time - requested, last_execute_time - clk_release_time,
+                             snapshot_write_delay, snapshot_clk_reset_delay));
+          break;
+        end
       end
       if (polls > 40) begin
         mismatch("SNAPSHOT busy never cleared");
@@ -1526,14 +1609,29 @@ module reuss_fec_tb;
     finish_pass(1'b1);
   endtask
 
-  // one reset at an offset after a write, then snapshot and threshold checks
+  // One reset at an offset after a write, or after the start of the first threshold
+  // transfer that follows a ring reset, then the next write and snapshot.
   task automatic cross_iteration(input int kind, input int anchor, input int offset, input int value);
+    realtime pulse_start;
+    string what;
+    what = $sformatf("%s reset %0d cycles after the %s", kind == RESET_CLK ? "clk" : (kind == RESET_RING ? "ring" : "clk and ring"),
+                     offset, anchor == AFTER_THRESHOLD ? "THRESHOLD write" :
+                     (anchor == AFTER_SNAPSHOT ? "SNAPSHOT write" : "first threshold transfer after a ring reset"));
+    if (anchor == AFTER_RING_RELEASE) begin
+      pulse_start = $realtime;
+      ring_reset_pulse(4);
+      wait (ring_release_time > pulse_start);
+    end
+
     fork
       begin
         if (anchor == AFTER_THRESHOLD) begin
           @(threshold_written);
-        end else begin
+        end else if (anchor == AFTER_SNAPSHOT) begin
           @(snapshot_written);
+        end else begin
+          // That transfer starts on the third ring edge out of reset and carries THRESHOLD at 2.
+          #(ring_release_time + 3.0 * RING_PERIOD - $realtime);
         end
         if (kind == RESET_RING) begin
           repeat (offset) @(posedge ring_clk);
@@ -1547,6 +1645,9 @@ module reuss_fec_tb;
         end
       end
       begin
+        if (anchor == AFTER_RING_RELEASE) begin
+          ring_idle(1);
+        end
         ring_write(ADDRESS_THRESHOLD, 8'(value));
         ring_write(ADDRESS_SNAPSHOT, 8'h01);
       end
@@ -1554,15 +1655,11 @@ module reuss_fec_tb;
     wait_ring_out_of_reset();
     wait_clk_out_of_reset();
     ring_idle(1);
-    snapshot();
 
-    // When the copy may never have left the final value, give it a new one to take.
-    if (threshold_previous == threshold_sequence[$]) begin
-      ring_write(ADDRESS_THRESHOLD, 8'(value));
-    end
-    wait_decisive(2, $sformatf("%s reset %0d cycles after the %s write",
-                               kind == RESET_CLK ? "clk" : (kind == RESET_RING ? "ring" : "clk and ring"),
-                               offset, anchor == AFTER_THRESHOLD ? "THRESHOLD" : "SNAPSHOT"));
+    // the next write and snapshot, each held to its bound
+    ring_write(ADDRESS_THRESHOLD, 8'(fresh_threshold(value)));
+    snapshot();
+    wait_decisive(2, what);
   endtask
 
   // A copy taken before a clk reset holds the count from the request on, and one taken
@@ -1658,8 +1755,9 @@ module reuss_fec_tb;
       check_snapshot_copy(requested, flagged_at_request, cleared_in_reset, cleared_time, 1'b0, what);
     end
 
-    if (threshold_previous == threshold_sequence[$]) begin
-      ring_write(ADDRESS_THRESHOLD, 8'(value));
+    // When the copy may never have left the final value, give it a new one to take.
+    if (flag_level(threshold_previous) == flag_level(threshold_sequence[$])) begin
+      ring_write(ADDRESS_THRESHOLD, 8'(fresh_threshold(value)));
     end
     wait_decisive(1, what);
   endtask
@@ -1695,7 +1793,7 @@ module reuss_fec_tb;
     int values [7] = '{5, 0, 6, 1, 4, 7, 3};
     int step;
     segment_t part;
-    max_cycles = 120000;
+    max_cycles = 160000;
 
     // random start, then both resets at minimum length
     rst_n = 1'b1;
@@ -1735,6 +1833,11 @@ module reuss_fec_tb;
     step = 0;
     for (int offset = 0; offset < 32; offset++) begin
       cross_iteration(RESET_CLK, AFTER_THRESHOLD, offset, values[step % 7]);
+      step++;
+    end
+    // rst_n in each clk cycle of one threshold transfer
+    for (int offset = 0; offset < int'($ceil(6.0 * RING_PERIOD / period_ns)); offset++) begin
+      cross_iteration(RESET_CLK, AFTER_RING_RELEASE, offset, values[step % 7]);
       step++;
     end
     for (int offset = 0; offset < 24; offset++) begin

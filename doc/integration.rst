@@ -1,0 +1,510 @@
+===============================
+Reuss-FEC integration notes
+===============================
+
+Reuss-FEC is the inner decoder of one 200G host SerDes lane, and the
+switch carries one instance per lane. Each instance abuts its lane DSP
+on the west edge and sends to the KP4 decoder, which sits across a
+routing channel on the east edge. Data moves on ``clk`` at 1.125 GHz.
+Configuration and counters move on an 8-bit register ring that runs
+from instance to instance on ``ring_clk``. The ports and their behaviour
+in every cycle are given in the Reuss-FEC interface specification. These
+notes cover what the top-level team needs beyond that to place, connect
+and time the block.
+
+Figures are from run route-3 unless a figure names another run. The
+block is **not signed off**, and the misses that still stand are listed
+at the end.
+
+Outline and pins
+================
+
+The block is a rectangle of 224.424 by 150.390 um with its origin at the
+lower left corner (route-3). The core is inset by 1.080 um on every
+side. The outline frozen with the RTL, which the next full run takes, is
+226.800 by 152.010 um, so pin positions will move with it. The pin plan
+by side and layer stays as below.
+
+All signal pins sit on the die edge and reach 0.5 um into the block.
+M4 and M5 pins are 24 nm wide, M6 and M7 pins 32 nm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+     - Position (route-3)
+   * - ``west_llr[0]`` to ``west_llr[383]`` (codeword 0)
+     - west
+     - M4, M6 in turn
+     - y = 149.292 down to 76.304 um, bit 0 at the top
+   * - ``west_valid``, ``west_hold``
+     - west
+     - M4, M6
+     - y = 75.468 and 74.960 um
+   * - ``west_llr[384]`` to ``west_llr[767]`` (codeword 1)
+     - west
+     - M4, M6 in turn
+     - y = 74.124 down to 1.104 um, bit 384 at the top
+   * - ``east_data`` and ``east_flag`` of symbols 0 to 11
+     - east
+     - M4, M6 in turn
+     - y = 149.100 down to 76.496 um
+   * - ``east_valid``
+     - east
+     - M4
+     - y = 75.180 um
+   * - ``east_data`` and ``east_flag`` of symbols 12 to 23
+     - east
+     - M4, M6 in turn
+     - y = 73.932 down to 1.296 um
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - north
+     - M7, M5, M5
+     - x = 112.208, 111.228 and 110.220 um
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - north
+     - M5, M7
+     - one pair above each sixteenth of the width, ``scan_in[0]`` at
+       x = 6.492 um and ``scan_out[15]`` at x = 217.936 um
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_scan_in``,
+       ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``, ``ring_scan_out``
+     - north
+     - M7, M5 in turn
+     - x = 165.200 to 171.468 um, in that order
+
+Each codeword's 384 west pins are spread evenly over its half of the
+edge and snapped to the nearest track of their layer. That gives about
+0.19 um between neighbours, or 0.38 um on each layer. The DSP's output
+pins must line up with them, because the two blocks abut with no
+channel. For example ``west_llr[0]`` is on M4 at y = 149.292 um,
+``west_llr[1]`` the next pin down on M6, and ``west_llr[2]`` the next on
+M4 again. On the east edge each symbol's ten data bits are followed by
+its flag, so symbol 0 runs ``east_data[0]`` to ``east_data[9]``, then
+``east_flag[0]``, from the top down.
+
+Signals route on M1 to M7 inside the block, and the abstract obstructs
+those layers over the whole outline. M8 and M9 carry only the supply
+straps, which are the block's supply pins. The top must route nothing
+over the block below M8.
+
+Clocks and port budgets
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode ``func``
+     - Scan shift mode ``shift``
+     - Relation
+   * - ``clk``
+     - 889 ps (1.125 GHz) at SS, 0.63 V, 100 C; hold also at FF
+     - 10 ns
+     -
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``clk``
+
+Every budget counts from the mean clock arrival at the block's own
+registers, not from the clock pin, and that arrival depends on the edge
+at the pin. With the BUFx2 driver that the constraints put on
+the pin it is 369 ps at SS and 207 ps at FF (recorded sign-off run on
+route-3). With an ideal edge at the pin, which is how the Liberty views
+count, it is 310 ps at SS and 185 ps at FF (``make check-views`` on
+route-3's views). For ``ring_clk`` the same figures are 165 and 91 ps
+with the driver, and 126 and 75 ps with an ideal edge. A slow edge at
+the clock pin therefore delays every register, so the top should drive
+``clk`` with a strong buffer close to the pin.
+
+As an example, at SS with an ideal edge the DSP's data must reach
+``west_llr`` no later than 320 ps after the mean register arrival, that
+is 630 ps after the edge at the ``clk`` pin. In the same terms
+``east_data`` is valid 440 ps before the next mean arrival, and the
+channel and the KP4 decoder get those 440 ps.
+
+All inputs are constrained with a BUFx2_ASAP7_75t_R driver and all
+outputs with a 10 fF load. The uncertainty is 27 ps for setup and 8 ps
+for hold, and cells and nets take 5% early and late derates. The margin
+columns give the worst slack left inside each budget, from the flat
+timing of ``make check-views`` on route-3's netlist and parasitics
+(without drivers, ports counted from the mean arrival).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` delay, max / min
+     - ``shift`` delay, max / min
+     - Margin in ``func`` at SS, setup / hold
+     - Margin in ``func`` at FF, setup / hold
+   * - ``west_llr``, ``west_valid``, ``west_hold``
+     - clk
+     - input 320 / 0 ps
+     - input 4 / 0 ns
+     - 223 / 54 ps
+     - 395 / 18 ps
+   * - ``east_data``, ``east_flag``, ``east_valid``
+     - clk
+     - output 440 / 0 ps
+     - output 4 / 0 ns
+     - 130 / 65 ps
+     - 264 / 27 ps
+   * - ``scan_in``
+     - clk
+     - input 320 / 0 ps
+     - input 4 / 0 ns
+     - 254 / 71 ps
+     - 410 / 28 ps
+   * - ``scan_out``
+     - clk
+     - output 440 / 0 ps
+     - output 4 / 0 ns
+     - 225 / 73 ps
+     - 313 / 32 ps
+   * - ``ring_in_data``, ``ring_in_valid``, ``ring_scan_in``
+     - ring_clk
+     - input 4 / 0 ns
+     - input 4 / 0 ns
+     - 5,656 / 49 ps
+     - 5,816 / 16 ps
+   * - ``ring_out_data``, ``ring_out_valid``, ``ring_scan_out``
+     - ring_clk
+     - output 4 / 0 ns
+     - output 4 / 0 ns
+     - 5,813 / 99 ps
+     - 5,893 / 48 ps
+   * - ``rst_n``
+     - none
+     - at most 889 ps to its synchronizer, input delay of 320 ps
+       included, no hold check
+     - at most 10 ns
+     -
+     -
+   * - ``ring_rst_n``
+     - none
+     - at most 10 ns to its synchronizer, input delay of 4 ns
+       included, no hold check
+     - at most 10 ns
+     -
+     -
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+     -
+     -
+
+The hold margins at FF are small (16 to 48 ps). The earliest data from
+the DSP and from the ring neighbour must therefore change no earlier
+than the block's mean register arrival, as the minimum delay of 0
+states.
+
+``scan_en`` is static in each mode. It must settle at every scan flop
+and clock gate within one 10 ns shift period of a change, and the flow
+bounded the block's own ``scan_en`` tree to that.
+
+Resets
+======
+
+Both reset pins are asynchronous and active low, and each passes
+through a two-flop synchronizer in its own domain. Both clocks must run
+during either reset. The interface specification, section Resets,
+gives the full lists of what each reset clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - the beats in flight, framing, the hold copies, the buffer
+       pointers, the syndrome unit, the counters and the east port
+     - the ring and its port, the SRAM contents
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the ring node, ``THRESHOLD`` (to 2), a pending snapshot and the
+       ring port
+     - the whole ``clk`` domain
+
+If ``rst_n`` rises between ``clk`` edges e-1 and e, the internal reset
+is released at edge e+1. The cycle from e+1 to e+2 is always enabled,
+whatever ``west_hold`` does, and a beat presented in it is taken at
+edge e+2. Nothing on the west port is taken while the internal reset is
+asserted, and every beat not yet shown when it asserts is lost.
+
+After a ``clk`` reset the block is unaligned. The DSP must send at least
+one enabled cycle with ``west_valid`` low after the reset ends and
+before the first beat of a frame, or the beats sent earlier are decoded
+but get no outer feedback. A ring node leaving reset likewise waits for
+a low cycle of ``ring_in_valid`` before it accepts a packet.
+
+Hold and latency
+================
+
+``west_hold`` is sampled at every rising edge of ``clk``, and a 1 holds
+the whole pipeline in the next cycle. The DSP fills its 226.7 Gb/s lane
+into the block's 288 Gb/s with ``west_hold``, about 23 held cycles in
+108. It must not use ``west_valid`` for this, because ``west_valid`` low
+inside a frame aborts the frame.
+
+The latency is fixed at 85 enabled cycles under any hold pattern. A
+beat taken at the end of enabled cycle t is shown on the east port in
+enabled cycle t + 85. If ten held cycles fall in between, it appears 95
+``clk`` cycles later. In a held cycle the east port shows, with
+``east_valid`` low, the beat that the next enabled cycle shows with
+``east_valid`` high, and ``east_data`` and ``east_flag`` are zero
+whenever they hold no beat.
+
+Register ring and crossings
+===========================
+
+The ring is a daisy chain on ``ring_clk``, 100 MHz and asynchronous to
+``clk``. The top connects ``ring_out_data`` and ``ring_out_valid`` of one
+instance to ``ring_in_data`` and ``ring_in_valid`` of the next, and each
+instance adds one ``ring_clk`` cycle. The ring outputs are registered.
+Packets of four bytes, the hop count and the registers are given in the
+interface specification, section Register ring.
+
+Every crossing between ``ring_clk`` and ``clk`` lies inside the block.
+Requests and acknowledges pass two-flop synchronizers, and the data
+they qualify is held until it has been acknowledged. The block's
+constraints bound each crossing path by 889 ps in ``func`` and time the
+two clocks against each other nowhere else, so the top needs no phase
+or frequency relation between them. A ``THRESHOLD`` write reaches the
+``clk`` domain within 16 ``ring_clk`` cycles, and a snapshot completes
+within 8 ``ring_clk`` cycles unless ``rst_n`` is low.
+
+Scan
+====
+
+The block has full scan with 17 chains, all on the north edge. Both
+clocks run at 10 ns in shift, ``scan_en`` is 1, and every clock gate is
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Length (route-3 final netlist)
+   * - 0 to 15
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - clk
+     - 869 flops in chains 2, 5, 7, 10, 13 and 15, 868 in the others
+   * - ring chain
+     - ``ring_scan_in`` to ``ring_scan_out``
+     - ring_clk
+     - 208 flops
+
+The clk flops are cut into sixteen strips of equal count by x, one chain
+a strip under its pins. A chain runs down the west half of its strip
+and back up the east half, so it starts and ends near the north edge.
+Each chain starts at its ``scan_in`` pin, through hold delay cells or
+a buffer, at the SI pin of a scan flop of its own domain, and ends at
+the QN output of a scan flop. That output also drives functional logic,
+and in 15 of the 17 chains it drives the pin with no buffer. For
+example ``scan_out[15]`` is driven straight from the east port flop of
+``east_data[44]``, so a load on ``scan_out[15]`` beyond the 10 fF of the
+budget also delays ``east_data[44]``. No chain ends on the first stage
+of a synchronizer, which is always followed by its own
+second stage, and the ring chain ends on a ``THRESHOLD`` send register.
+The kit's scan flop (SDFH) has only an inverted output, so each flop
+inverts. A chain of odd length returns its input inverted, so chain 2
+shows a pattern inverted after 869 shifts and chain 0 shows it as sent
+after 868. The SRAMs and clock gates are in no chain.
+
+Power
+=====
+
+The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a
+pitch of 21.6 um for each net and running the full height. VDD has 10
+straps, the first at x = 9.28 um, and VSS has 11, the first at
+x = 5.68 um. The M8 straps below them run the full width and are pins
+as well (7 per net, VDD from y = 4.7 um and VSS from y = 2.5 um). The top
+connects to the M9 straps.
+
+On the bench's workload at TT the block draws 99.5 mW, which is 142 mA
+on each rail at 0.7 V. Of that, 37.7 mW is in the six SRAMs (recorded
+sign-off run on route-3). Each SRAM was taken at 6.3 mW (3.3 mW from its Liberty view plus 3 mW), against
+the specification's 3 mW, so the SRAM share of power and IR drop is an
+estimate.
+
+Static IR drop inside the block, fed at every M9 pin shape with ideal
+supplies, is 2.23% on VDD (15.6 mV) and 2.97% on VSS (20.8 mV) at
+0.7 V. The block therefore takes almost the whole 3% of each rail by
+itself. The top's own drop to the block's M9 pins adds to it, so the
+top must plan its share of the chip's IR budget with that in mind.
+
+Views
+=====
+
+``make handoff`` writes the views from the final database, and the set
+now in use comes from route-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Corners and modes
+     - Leaves out
+   * - ``reuss_fec.gds``
+     - layout, merged with the kit's cell layouts
+     - none
+     - the SRAM layouts (the kit's fakeram macros have none)
+   * - ``reuss_fec.lef``
+     - abstract with signal and supply pins, M1 to M7 obstructed
+     - none
+     - antenna data (the kit has no antenna rules)
+   * - ``reuss_fec.v``
+     - netlist with the SRAMs as ``fakeram7_64x256`` instances
+     - none
+     - fill, tap and decap cells
+   * - ``reuss_fec_ss.spef``, ``reuss_fec_ff.spef``
+     - extracted parasitics
+     - the kit has one set of RC rules, so both files are the same
+     -
+   * - ``reuss_fec_ss.lib``, ``reuss_fec_ff.lib``
+     - timing model of the ports, one corner per file, written in a
+       session with that corner alone
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), ``func``
+     - driving cells; a minimum clock-to-output; the OCV of the input
+       checks; the reset ports' bounds; any ``scan_en`` arc
+   * - ``reuss_fec_func.sdc``, ``reuss_fec_shift.sdc``
+     - the block's constraints, with port delays on a register clock
+       pin near the mean arrival
+     - ``func`` and ``shift``
+     - usable only in flat timing with the netlist
+
+The SRAM has a typical-only timing view, which the block's constraints
+derate by 10% on both sides. No path from a port to a port register
+passes an SRAM, so the port arcs do not rest on that view, but every
+internal path through an SRAM is an estimate. The shift mode has no
+Liberty view of its own, and the functional one serves the scan ports
+there. The Liberty views list ``VDD`` and ``VSS`` as plain input pins
+with no arcs.
+
+Check of the views
+==================
+
+``make check-views`` reads the views where they stand and fails with a
+FAIL line on any of these:
+
+* the abstract's SIZE differs from the die of the final database, a
+  pin differs from the database or lies off its side, layer or half of
+  the edge in the pin plan above, M1 to M7 are not obstructed over the
+  outline, or M8 or M9 are;
+* the GDS has not exactly one top cell of the abstract's name, or its
+  bounding box differs from the abstract's outline;
+* a Liberty view's operating point differs from the kit's libraries of
+  its corner;
+* at SS or FF, the slack of any port from the Liberty view differs from
+  its slack in flat timing by more than **5 ps**.
+
+The timing comparison runs one session per corner, mode and side. The
+flat side reads the netlist with the final parasitics and the kit's
+libraries of that corner. The other side reads the abstract and the
+Liberty view under a top that holds the block as its only cell. Both
+read the block's own constraints, without driving cells and with every
+port delay counted from the clock pin, so that the two sessions see the
+same environment. Setup and hold, rising and falling, are compared at
+every port in ``func`` and at the scan ports in ``shift``. The reset
+ports are not compared because their bounds ignore clock latency, which
+a Liberty arc cannot express, and ``scan_en`` is held constant.
+
+The check ends with VIEWS PASS or VIEWS FAIL. On route-3's views it
+fails. The abstract passes, the GDS fails on its bounding box (see Open
+items), and the timing differences below stand. A positive figure means that the Liberty view
+shows more slack than flat timing, which is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS / FF
+     - Hold, SS / FF
+   * - ``west_llr``, ``west_valid``, ``west_hold``
+     - +29.1 / +15.6 ps
+     - +29.5 / +15.8 ps
+   * - ``scan_in``, ``ring_scan_in``, ``ring_in_*``
+     - +26.9 / +14.6 ps
+     - +27.1 / +14.7 ps
+   * - ``east_data``, ``east_flag``
+     - -29.2 / -13.3 ps
+     - +53.3 / +26.1 ps
+   * - ``east_valid``
+     - -27.5 / -12.6 ps
+     - +119.1 / +71.1 ps
+   * - ``scan_out``, ``ring_scan_out``, ``ring_out_*``
+     - -57.6 / -26.6 ps
+     - +68.2 / +32.2 ps
+
+Timing route-3's netlist again with the derates taken out showed two
+of the causes. The input checks in the Liberty views are the block's
+delays without its 5% derates, and a top-level derate cannot put them
+back, because it does not apply to check arcs. Each output has a single
+clock-to-output arc, taken from the latest path. A top that times hold
+at an output therefore uses the late path, and gains the spread between
+the two paths (125 ps on ``east_valid``, whose late path starts at a
+hold copy and its early one at the valid flop). The outputs' setup is up
+to 58 ps pessimistic at SS and 27 ps at FF, for a reason not yet
+settled. Note that the output arcs change with the port delays of the session that writes
+them, and a model written with the port delays on the clock pin moved
+them by up to 83 ps.
+
+Until the views are written again, the top should time the block flat
+(netlist and parasitics, with the block's constraints) for sign-off. A
+top that uses the Liberty views must keep the figures above as margin
+on the inputs and on hold at the outputs.
+
+The check was seen to fail on bad inputs. With ``west_llr[0]`` moved to
+the east edge in the abstract, it reported the pin against the
+database and against the plan. With the SS Liberty given as the FF one,
+it reported the operating point (0.63 V and 100 C against the kit's
+0.77 V and 0 C) and FF differences of up to -291.5 ps of setup and
++318.4 ps of hold at ``east_valid``, against -12.6 and +71.1 ps on the
+real views.
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (route-3)
+     - What it means for the top
+   * - Clock pin slew at TT
+     - up to 167 ps on 49 of 14,102 clock pins, limit 60 ps
+     - none at the ports; the pins are leaves of the LLR buffer's
+       staging groups
+   * - Signal slew and port buffers
+     - 10 pins up to 339 ps at SS, limit 320 ps; 15 scan outputs
+       without a port buffer
+     - keep the load on every ``scan_out`` and ``ring_scan_out`` within
+       the 10 fF of the budget
+   * - Liberty views against flat timing
+     - up to 29.5 ps optimistic on the inputs and 119.1 ps on hold at
+       the outputs, see above
+     - time the block flat, or keep the margins above
+   * - GDS bounding box
+     - 224.424 by 152.200 um against the abstract's 150.390 um
+     - the flow's placement blockages around the macro rows stand in
+       the GDS on layer 31/0, which is no layer of the kit, and reach
+       0.92 um beyond the north and south edges; strip that layer
+       before merging
+   * - SRAM power and timing
+     - 6.3 mW a macro in power and IR drop; typical-only timing
+     - internal figures through the SRAMs are estimates
+   * - Full rebuild
+     - ``make signoff`` has not yet run end to end from a clean checkout
+     - the route-3 database was carried from its global route by hand
