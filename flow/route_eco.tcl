@@ -185,14 +185,17 @@ proc take_fillers {row names} {
 }
 
 set ::fills $fills
+# The list is made first, since taking fillers destroys instances.
 set changed {}
-set vacated {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
     }
-    lappend changed $inst
+}
+set vacated {}
+foreach inst $changed {
+    set name [$inst getName]
     set width [[$inst getMaster] getWidth]
     lassign [$inst getLocation] x y
 
@@ -252,9 +255,13 @@ foreach inst [$block getInsts] {
     }
     lassign $best distance left row orient names
     take_fillers $row $names
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation $left $row
-    $inst setPlacementStatus PLACED
+    if {$status in {FIRM LOCKED}} {
+        $inst setPlacementStatus $status
+    }
 }
 
 # A resized cell that had to move leaves its old place to one-site fillers.
