@@ -78,6 +78,99 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0} {
     return
 }
 
+# Threshold-voltage swaps
+# A cell swapped for its twin of another threshold voltage keeps its size
+# and pins, so the routing stands as it is. Hold is mended by slowing the
+# fastest cell on each short path that has setup slack to spare (the
+# launching flop included, since many scan links have no cell between the
+# flops), and slew by speeding up the driver of each net over its limit.
+# The cell ECO below, whose detailed route in this OpenROAD starts over on
+# the whole block, is left for what swaps cannot mend.
+proc vt_twin {master step} {
+    set order {SL L R}
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch $order $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set twin [get_lib_cells -quiet $stem[lindex $order $index]]
+    return [expr {[llength $twin] ? $twin : ""}]
+}
+
+proc swap_for_hold {margin} {
+    set swaps 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+            -group_path_count 5000 -endpoint_path_count 1] {
+        set points [get_property $path_end points]
+        set best ""
+        foreach point [lrange $points 0 end-1] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set twin [vt_twin [get_property $cell ref_name] 1]
+            set spare [get_property $pin slack_max]
+            if {$twin eq "" || $spare eq "" || $spare < 15.0} {
+                continue
+            }
+            if {$best eq "" || $spare > [lindex $best 0]} {
+                set best [list $spare $cell $twin]
+            }
+        }
+        if {$best ne ""} {
+            replace_cell [lindex $best 1] [lindex $best 2]
+            incr swaps
+        }
+    }
+    return $swaps
+}
+
+proc swap_for_slew {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set swaps 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            set twin [vt_twin [get_property $cell ref_name] -1]
+            if {$twin ne ""} {
+                replace_cell $cell $twin
+                incr swaps
+            }
+        }
+    }
+    return $swaps
+}
+
+if {$ports == 0} {
+    set swaps 0
+    for {set round 0} {$round < 8} {incr round} {
+        set hold_swaps [swap_for_hold 2.0]
+        set slew_swaps [swap_for_slew]
+        incr swaps [expr {$hold_swaps + $slew_swaps}]
+        lassign [misses] setup hold slews caps ports
+        note [format "swap round %d: %d for hold, %d for slew; setup %.1f ps, hold %.1f ps, %d slew misses" \
+            $round $hold_swaps $slew_swaps $setup $hold $slews]
+        if {$hold >= 0 && $slews == 0 && $caps == 0 || $hold_swaps + $slew_swaps == 0} {
+            break
+        }
+    }
+    if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+        note "mended by $swaps threshold-voltage swaps; the routing stands as it is"
+        close $::report_file
+        return
+    }
+}
+
 # Pins and places of every net, to find the nets that an edit touched
 proc net_terminals {} {
     set terminals [dict create]
