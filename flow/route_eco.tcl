@@ -95,8 +95,9 @@ proc vt_twin {master step} {
     if {$index < 0 || $index >= [llength $order]} {
         return ""
     }
+    # Each corner's library holds its own copy; the first stands for both.
     set twin [get_lib_cells -quiet $stem[lindex $order $index]]
-    return [expr {[llength $twin] ? $twin : ""}]
+    return [expr {[llength $twin] ? [lindex $twin 0] : ""}]
 }
 
 proc swap_for_hold {margin} {
