@@ -78,6 +78,19 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0} {
     return
 }
 
+# Repair mode
+# Neither repair has yet been seen through on a routed database of this
+# block: the cell ECO's detailed route started over on the whole block,
+# and the timer aborted on the first threshold-voltage swap (an assertion
+# in its edge table). By default the ECO reports the misses and passes the
+# routed database on unchanged; ECO_MODE = swaps or cells runs a repair.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "report"}]
+if {$mode eq "report"} {
+    note "misses reported, not repaired (ECO_MODE = report); the routed database passes on unchanged"
+    close $::report_file
+    return
+}
+
 # Threshold-voltage swaps
 # A cell swapped for its twin of another threshold voltage keeps its size
 # and pins, so the routing stands as it is. Hold is mended by slowing the
@@ -152,7 +165,7 @@ proc swap_for_slew {} {
     return $swaps
 }
 
-if {$ports == 0} {
+if {$mode eq "swaps" && $ports == 0} {
     set swaps 0
     for {set round 0} {$round < 8} {incr round} {
         set hold_swaps [swap_for_hold 2.0]
