@@ -157,6 +157,13 @@ proc stitch {order input output} {
         set old [$port getNet]
         $port disconnect
         $port connect $net
+
+        # A net keeps the name of the port it was made for. One that still
+        # drives logic once the port has left must be renamed, or the
+        # written netlist joins that logic to the port again.
+        if {[llength [$old getITerms]] > 1} {
+            $old rename "[string map {[ _ ] _} [$port getName]]_unchained"
+        }
     }
     # A constant that synthesis left on the scan output goes with its tie
     # cell. A restitched chain's old end keeps its functional loads.
