@@ -84,13 +84,53 @@ beside this one.
      - 0 router violations; DRC clean in the sampled windows
      - 58,962 logic instances
      - 9,660 (sign-off)
+   * - exp-1
+     - frozen outline, leaf buffers added below the driver, leaf-order
+       chains; to global route (``closure.rst``)
+     - -10.5 at the tree (placement estimate), stopped
+     - not recorded
+     - +19.9 (placement estimate)
+     - 0
+     - not routed
+     - 54,489 with 2,456 hold cells
+     - not recorded
+   * - cts-3
+     - route-3's placement, leaf buffers fed from the driver's input,
+       leaf-order chains, scan output buffers; the tree stage only
+     - 0 (worst slack +55.6, placement estimate)
+     - 0
+     - +7.6 at FF (placement estimate)
+     - not routed
+     - not routed
+     - 54,449 with 2,636 hold cells (first version of the stage)
+     - not recorded
+   * - final-1
+     - ``make signoff`` from a clean checkout, frozen outline, to GDS and
+       the full sign-off run
+     - 0 (worst slack +27.8, sign-off)
+     - 0
+     - -5.9 at FF on 2 endpoints (sign-off)
+     - 0
+     - 0 router violations; sign-off finds corner spacing on M2 to M4
+     - 54,482 placed cells, 2,411 hold cells
+     - 9,218 (sign-off)
+   * - eco-test
+     - the ECO stage on route-3's routed database
+     - +50.2 read before the ECO
+     - 0
+     - +0.6 read before the ECO
+     - 0
+     - placed 79 cells, 164 nets rerouted; the route was stopped by
+       the memory limit beside final-1's detailed route
+     - 58,962 before
+     - not recorded
 
 Cell counts leave out the six macros, taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
---record`` (``make signoff SIGNOFF_FLAGS=--record``); the row now in it
-comes from the recorded run on route-3's database
-(``excerpts/signoff_route3.txt``). Route-1's recorded run is in
+--record`` (``make signoff SIGNOFF_FLAGS=--record``); its last row comes
+from run final-1 (``excerpts/signoff_final1.txt``), the one before from
+route-3 (``excerpts/signoff_route3.txt``). Route-1's recorded run is in
 ``excerpts/signoff_route1_recorded.txt``. Runs cts-2 and grt-1
 used six threads.
 
@@ -121,11 +161,22 @@ fail once on a bad input.
        registers within 11.3 ps of the mean, SRAM clocks 46 to 78 ps
        ahead at FF, no hold cell on SRAM inputs. On route-1 with its
        extracted SPEF: skew 83.9 ps at SS, a miss. Its port registers
-       (1,054) are fewer than sign-off's (1,081) and leave out the four
-       staging flops that sign-off finds 58 ps late, so sign-off's
-       figure is the binding one
-     - the stock tree: six SRAMs less than 10 ps ahead at FF
+       now picked as sign-off picks them (every input but the clocks,
+       scan ports included, and the fan-in of every output, leaving out
+       paths under set_max_delay): 1,081 on route-3, the same names as
+       sign-off's, where the first version found 1,054
+     - the stock tree: six SRAMs less than 10 ps ahead at FF; a copy of
+       route-3 with one scan-chain head clocked 47 ps late (+50.0 ps
+       from the mean, a miss)
    * - ``scripts/check_floorplan.tcl``
      - clean: 53.1% at the floorplan, 2:3 outline, macro rows and
        orientation, pins by edge and layer, 17 chains
      - a macro turned R180 and a scan input cut: 186 problems
+   * - ``scripts/check_views.tcl``, ``scripts/check_views.py``
+     - on route-3's views: abstract clean; GDS box 152.2 um high against
+       the LEF's 150.39 (macro keep-outs past the die); Liberty against
+       flat timing beyond 5 ps in every port group (arcs without the 5%
+       derate, one clock-to-output arc from the late path); VIEWS FAIL
+     - a LEF with ``west_llr[0]`` moved to the east edge, and the SS
+       Liberty given as the FF one (0.63 V, 100 C): both fail
+

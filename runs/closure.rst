@@ -1,0 +1,287 @@
+=====================================
+Closure of the open sign-off classes
+=====================================
+
+Route-3 passed every check but clock slew and electrical. The runs below
+found each cause on route-3's database, tried the fix at the tree or at
+global route, and fed the fixes into one run of ``make signoff`` on a
+clean checkout (run final-1, at the end of this record).
+
+Clock pin slew at TT
+====================
+
+Sign-off read 167.42 ps at TT on
+``u_llr_buffer.u_staged.g_group[5].stored[348]$_DFF_P_/CLK``, 49 of
+14,102 pins over 60 ps. A probe that times route-3's final netlist and
+SPEF with the TT libraries gives the same worst pin (167.4 ps, 54 pins
+over). The worst net, ``clknet_3_5_0_u_llr_buffer.u_staged.g_group[5]``,
+is driven by a BUFx12f at (47.9, 131.9) um, on the west edge of the north
+SRAM bank 0, while its seven flops stand 36 to 43 um away at x = 83 to 90
+um, in the channel east of that bank. The tree builder wanted the buffer
+over the macro and legalized it to the macro's edge. Every net over the
+limit has a clock pin 35 to 72 um from its driver; the placement estimate
+read only 70 ps on them, so no repair saw them. The SRAM clock buffers,
+which stand at their tree tap, drove 31 to 95 um of wire to the macro pin
+(up to 113 ps).
+
+Fix (``flow/cts.tcl``, long leaves): every clock pin more than 20 um from
+its driver gets a buffer near its group of pins (groups of 15 um). The
+first version added that buffer below the driver. On the new outline's
+placement (run exp-1, stopped at global route) it gave 58 buffers, but
+skew at the tree read 110.3 ps at SS and port registers up to 59.8 ps
+from the mean, since those flops gained a buffer's delay. The new buffer
+now takes its input from the driver's own input, so the group keeps its
+count of buffers; only a macro pin keeps the added buffer, since the SRAM
+branch is set afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree on route-3's placement (placement estimate, SS)
+     - Route-3
+     - Buffers fed from the driver's input
+   * - Leaf buffers
+     - none
+     - 102 for 308 clock pins, 96 fed from the driver's input
+   * - Latency (ps)
+     - 372.2 to 422.6
+     - 367.1 to 418.8
+   * - Skew SS / FF (ps)
+     - 50.3 / 34.0
+     - 51.8 / 37.8
+   * - Port registers from the mean, SS (ps)
+     - -18.2 to +18.5
+     - -20.4 to +29.5
+   * - Worst setup / hold (ps)
+     - +61.4 / +14.8 (FF +9.5)
+     - +55.6 / +22.1 (FF +7.6)
+
+Hold cells and chain order
+==========================
+
+Chains were cut into strips by x and ordered by y after global placement,
+before the tree existed, so consecutive flops often sat on different
+leaves, and 4,109 of route-3's 6,489 hold cells at the tree served scan
+inputs. The chains are now restitched after the tree and before timing
+repair (``flow/scan_order.tcl``): each chain keeps its strip, and the
+flops of one leaf follow each other, leaves taken down the west half of
+the strip and up the east half. A synchronizer's second stage still
+follows its first, and no chain ends on a first stage. The scan shift
+simulation passes on the restitched database. ``make census`` gives the
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree's hold repair
+     - Route-3
+     - Leaf order, route-3's placement
+     - Leaf order, new outline (exp-1 at global route)
+   * - Scan links that change leaf
+     - not counted
+     - 2,194 of 14,085
+     - 2,192 of 14,085
+   * - Hold cells on scan inputs
+     - 4,109
+     - 836
+     - 889
+   * - Hold cells on flop D pins
+     - 1,310
+     - 613
+     - 187
+   * - Other hold cells
+     - 1,070
+     - 1,187
+     - 1,380
+   * - Hold cells
+     - 6,489
+     - 2,636
+     - 2,456
+   * - Tree buffers
+     - 3,428
+     - 3,467
+     - 3,514
+   * - Placed cells (planned about 50,000)
+     - 58,224
+     - 54,449
+     - 54,489
+
+The trial of clocking the west port registers early was not repeated: the
+port registers already use most of their window (see run final-1).
+
+Electrical
+==========
+
+The 15 unbuffered outputs were scan outputs. Placement buffers the ports
+before the chains reach them, and the stitch joins the last flop to the
+port directly. The tree hook now gives every output without a buffer one
+of its own ahead of timing repair, and the post-route ECO adds any that a
+later repair removes. Keeping them with dont_touch was tried and dropped:
+hold repair then could not buffer the port nets (RSZ-3009 on
+``west_llr[573]``). The long scan links from QN outputs get shorter with
+the leaf order, and ``SLEW_MARGIN`` is 20%, because routed slew came out
+up to 6% over the Liberty limit on nets that passed the estimate.
+
+IR drop
+=======
+
+Route-3's worst VSS point was at (158.1, 100.44) um and the worst VDD
+point at (155.9, 49.95) um: the row rail just outside the halo of a north
+bank (VSS) and of a south bank (VDD), in the middle of the macro's width.
+Read from the database, those rails had no M5 strap (VSS) or no via stack
+(VDD) over the macro's whole width, because the core grid stopped at the
+SRAM grid's halo of 2 um, the same as the placement halo. They were fed
+only from the channels, 17 um away along an 18 nm rail, and held the
+worst drop of both rails. The SRAM grid's halo is now 1 um; on the new
+floorplan each of those rails gets six M2 to M5 via stacks per macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail beside the macro edge, M2 to M5 via stacks over the macro
+     - Route-3 (2 um grid halo)
+     - New floorplan (1 um)
+   * - VSS under each north bank
+     - 0
+     - 6
+   * - VDD over each south bank
+     - 0
+     - 6
+
+The flow's final report read 4.4% and 5.2% on route-3 where sign-off read
+2.23% and 2.97%. The flow reads no activity file, so its instance power
+comes from the timer's default switching activity, not from the workload
+that sign-off uses, and it feeds each rail over all of its pin shapes.
+The figures are not meant to agree, and the flow's is not used.
+
+Post-route ECO
+==============
+
+``flow/route_eco.tcl`` runs as the hook before the last fill, on the
+routed database in the stage's own session. Trials on route-3's routed
+database (run eco-test):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - Timing read on extracted parasitics, 5% derate
+     - setup +50.2 ps, hold +0.6 ps, 10 slew misses, 15 unbuffered
+       outputs, as sign-off read them
+   * - Remove fillers, legalize the new cells
+     - DPL-0036 on 64 cells: decaps fill nearly every gap
+   * - Clear fillers and decaps around each new cell, legalize
+     - legal at 20 times the cells' width, but making fillers again in
+       that session did not end in 10 minutes (each odb create slowed in
+       the name table), so it was stopped
+   * - Each new cell takes an exact run of fillers, nothing else moves
+     - 79 new or resized cells placed, 6 resized cells moved, 164 nets
+       rerouted; the detailed route that followed ran out of memory
+       beside final-1's own detailed route (24 GB)
+
+On final-1's routed database the stage read setup +27.8 ps, hold -5.9 ps
+and 3 slew misses, with every output buffered. Two repairs were tried
+there, at commits a96551f and 33039b8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Result
+   * - Cell ECO: 55 new or resized cells in runs of fillers, wires of
+       115 nets destroyed, incremental global route from the stage's
+       guides, detailed route in the same session
+     - the router assigned tracks to all 434,000 wires and started over
+       on the whole block: 870,999 violations in its first pass, 1.9
+       million at 90%, so it was stopped after 18 minutes. The guides
+       read back with ``read_guides`` do not keep the other nets' wires
+   * - Threshold-voltage swaps (same size and pins, no routing change)
+     - the timer aborted on the first swap (a vector assertion in its
+       edge table)
+
+Neither repair has been seen through, so the stage now reports the misses
+and passes the routed database on unchanged (``ECO_MODE`` = report, the
+default); ``ECO_MODE`` = swaps or cells runs a repair. The misses stand
+for sign-off to judge in run final-1.
+
+Own clock script
+================
+
+The script found 1,054 port registers where sign-off found 1,081. It left
+out the scan ports, on the view that holding ``scan_en`` low removes
+their paths, which sign-off does not do. It now picks port registers as
+sign-off does: every input but the clocks, scan ports included, and the
+fan-in of every output, leaving out paths under set_max_delay. On
+route-3 that adds 14 scan-chain heads and 14 tails and drops the
+``rst_n`` synchronizer's first stage, and the names then equal
+sign-off's 1,081. A copy of route-3 with one chain head clocked 47 ps
+late makes it fail (+50.0 ps from the mean).
+
+Mutant survivors
+================
+
+The interface specification now states the delay of a threshold write
+and of a snapshot after each reset alone (section Crossing delays), and
+the bench checks each bound per beat and per read, with rst_n swept over
+every clk cycle of the first threshold transfer after a ring reset (68 of
+68 positions). Setting a bound one clk cycle short made ``cross_resets``
+fail. The mutants check still leaves survivors 8, 90 and 105 while both
+bars pass; the review table gives rows S5 to S7 with the argument for
+each (90 needs ring_rst_n shorter than the specified minimum, 105 only
+lets the copy skip a stale value, which the specification now allows,
+and 8 is equivalent, since root 0 has weight 1 and each flag sees 68
+inversions).
+
+Run final-1
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+dcc6090, eight threads, build folder empty. Synthesis to detailed route
+took 2 h 26 min with a peak of 26.8 GB; detailed route ended with 0
+violations after 79 minutes. The ECO stage then ran with later versions
+of its script alone (above), the last of which reports and passes the
+routed database on. Sign-off's verdict lines are in
+``excerpts/signoff_final1.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-3
+     - Final-1
+   * - Worst clock pin slew at TT (own probe on the final SPEF)
+     - 167.4 ps, 54 pins over 60
+     - 53.4 ps, none over
+   * - Hold cells (SI / D / other)
+     - 7,047 (4,229 / 1,721 / 1,097)
+     - 2,411 (920 / 133 / 1,358)
+   * - Placed cells
+     - 58,962
+     - 54,482
+   * - Tree buffers
+     - 3,428
+     - 3,563
+   * - Setup / hold (sign-off)
+     - +50.2 / +0.55 ps
+     - +27.8 / -5.9 ps
+   * - Port registers from the mean, SS (sign-off)
+     - pass
+     - 51.1 ps on 2 of 1,080 (limit 44.45)
+   * - Slew over the limit (sign-off)
+     - 10 pins, 15 unbuffered outputs
+     - 3 pins, every output buffered
+
+The run also broke function. The restitch after the tree moved scan_out
+10, 11 and 14 to their new chain ends while the old nets, which repair
+had given slew buffers feeding logic, kept the port names; the written
+netlist joins those buffers to the ports. Equivalence finds
+``u_llr_buffer.u_waiting.g_group[3].stored[229]`` and ``[236]`` differ,
+12 of 24 gate-level runs fail (east_flag bit 7), and power and IR drop
+could not run on the failing workload. The restitch now renames such a
+net (commit 6a708db), not yet run through the flow. Sign-off's router
+check finds corner-spacing errors on M2 to M4 that the flow's router did
+not report, DRC the matching M2.S.6 and M3.S.6 markers, and LVS 16
+database shapes missing from the GDS; their causes were not found in
+this session. The own checks after the sign-off run had not finished
+when the figures were taken.

@@ -11,7 +11,7 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 
 ![Routed layout](runs/route.png)
 
-The routed block (run route-3), cells coloured by unit: the codeword-0
+The routed block (run final-1), cells coloured by unit: the codeword-0
 macros stand in the north row and the codeword-1 macros in the south
 row, with the input stage and pass 1 to the west, the syndrome unit,
 record and update in the corridor between the rows, and pass 2 and the
@@ -19,69 +19,67 @@ east port flops to the east.
 
 ## Targets and results
 
-Figures come from the recorded full sign-off run on run route-3
-(`runs/route.rst`, `runs/excerpts/signoff_route3.txt`, `runs/signoff.csv`),
-the flow of commit aacf01a taken on from its global route with the
-fill step of commit 65ceb8f, read with the sign-off configuration of
-commit 65ceb8f, and from the own scripts on that database. The SRAM has
-a typical-only timing view, so paths through it, and the SRAM share of
-power and IR drop, are estimates.
+Figures come from run final-1: `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit dcc6090 with an empty build folder, on eight
+threads (`runs/closure.rst`, `runs/excerpts/signoff_final1.txt`,
+`runs/signoff.csv`). It ran to detailed routing in one go (2 h 26 min,
+26.8 GB peak). Its ECO stage ran with later versions of
+`flow/route_eco.tcl` alone, pulled into the checkout one after another
+(commits a96551f, stopped; 7c51aca and 33039b8, which failed; 5429aa3,
+which passed the routed database on), and the run went on from there; every other input is that of dcc6090. The
+SRAM has a typical-only timing view, so paths through it, and the SRAM
+share of power and IR drop, are estimates.
 
-| Target | Specification | Measured | Status |
+| Target | Specification | Measured (final-1 unless named) | Status |
 |---|---|---|---|
-| Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`) | met |
-| Latency | fixed, at most 100 enabled cycles | 85 for every beat of all 12 runs | met |
-| Bit-exact against the model | every east output in every cycle | 12 of 12 runs pass on the RTL, the synthesized and the final netlist, from random and all-ones starts | met |
-| Equivalence | final netlist equal to synthesis and RTL | proved, 16 of 44,236 points by 20,000 random cycles | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 96.7% and 90% | met |
-| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +50.2 ps | met |
-| Hold | 8 ps uncertainty, SS and FF | worst hold slack +0.55 ps | met |
-| Ring clock, scan shift | 10 ns | met in both modes | met |
-| Utilization, outline | 52% to start, height to width 2:3 | 53.1% at the floorplan, 58% placed; core 222.264 x 148.230 um | near |
-| Cells | about 50,000 placed | 46,113 synthesized, 58,962 logic instances after the tree and repair | over plan by the hold cells |
-| SLVT share | at most 28% of logic instances | 5.1% (2,998 of 58,962) | met |
-| Skew | 80 ps; port registers within 44.45 ps at sign-off, 30 ps planned | 58.6 ps at SS (own script); port registers pass at SS, TT and FF | met |
-| Clock slew | 60 ps at TT | up to 167 ps on 49 of 14,102 clock pins | missed |
-| Slew, port buffers | Liberty's limits; a buffer at each port | 10 pins up to 339 ps (limit 320); 15 scan outputs unbuffered | missed |
-| SRAM clock advance | at least 45 ps at FF | 130 to 173 ps at SS; no hold cell on SRAM inputs | met |
-| Routing | no overflow, no violation | overflow 0; 0 router violations, no open or short | met |
-| DRC, LVS | no class beyond a stock block's | clean in the sampled windows (74 of 368); LVS connectivity clean | met |
-| Scan shift simulation | every chain shifts | 16 clk chains and the ring chain of 208 shift on the final netlist | met |
-| Four-state simulation | no control output unknown after reset | none unknown over 320 cycles | met |
-| IR drop | 3% a rail, 3 mW a macro | 2.23% VDD, 2.97% VSS, with 6.3 mW a macro | met |
-| Power | none set | 99.5 mW on the workload at TT | measured |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF OPEN: clocks and electrical open, every other check passes | open |
+| Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`, RTL) | met on RTL |
+| Latency | fixed, at most 100 enabled cycles | 85 for every beat (RTL) | met on RTL |
+| Bit-exact against the model | every east output in every cycle | 12 of 12 runs pass on the RTL and the synthesized netlist; 12 of 24 gate-level runs fail on the final netlist (east_flag bit 7) | missed |
+| Equivalence | final netlist equal to synthesis and RTL | 2 of 14,102 registers differ (restitch naming fault, fixed in commit 6a708db, not yet rerun) | missed |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; both mutant bars pass, survivors 8, 90 and 105 argued in the review table | met |
+| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +27.8 ps | met |
+| Hold | 8 ps uncertainty, SS and FF | -5.9 ps at FF on 2 of 30,018 endpoints | missed |
+| Utilization, outline | 52% to start, 2:3, die 34,476 um2 | 52.0% at the floorplan; die 226.800 x 152.010 um (34,476 um2) | met |
+| Cells | about 50,000 placed | 54,482 placed cells, 2,411 of them hold cells (route-3: 58,962 and 7,047) | over plan by the hold cells |
+| Clock slew | 60 ps at TT | worst 53.4 ps at TT (own probe on the final SPEF; sign-off's slew items pass) | met |
+| Skew, port registers | 80 ps; port registers within 44.45 ps | port registers up to 51.1 ps at SS on 2 of 1,080 | missed |
+| Slew, port buffers | Liberty's limits; a buffer at each port | 3 pins up to 335 ps (limit 320); every output buffered | missed |
+| Routing, DRC | no violation, no class beyond a stock block's | flow's router 0 violations; sign-off finds corner-spacing on M2 to M4 and M2.S.6, M3.S.6 markers | missed |
+| LVS | connectivity clean | 16 database shapes missing from the GDS | missed |
+| IR drop, power | 3% a rail | not measured: the workload fails on the final netlist; edge-rail fix shown on the floorplan (`runs/closure.rst`) | open |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF FAIL | not signed off |
 
-The design is **not signed off**. The full run passes every check but
-two: clock pin slew at TT on the leaves of the LLR buffer's staging
-groups, whose flops spread along the macro rows beside the SRAM pins
-they drive, and slew on a few long scan links with the missing scan
-output buffers. Both stand in `signoff/pending` with their figures. A
-timing ECO stage that added the port and slew buffers was tried on the
-routed database and taken out, because its incremental route started
-over on the whole block (`runs/route.rst`). The route-3 database was
-carried from its global route to the end by hand after the flow changed
-only in later stages, so `make signoff` from a clean checkout rebuilds
-it with the same files but has not yet been run end to end in one go.
-Each SRAM draws its Liberty power (3.3 mW) plus the 3 mW that the limits
-add, so the IR drop is taken at 6.3 mW a macro against the
-specification's 3 mW. Of the drawn mutants, three survive while both
-bars pass: an S0 partial-sum inversion that cancels over the 68 beats of
-a frame, and two removals of a crossing's re-request that the
-specification's minimum reset length and the threshold's resend make
-unobservable at the ports. Hand-off views are written by `make handoff`
-and were built from route-3.
+The design is **not signed off**. Run final-1 is the first `make signoff`
+from a clean checkout with the frozen outline, the long-leaf clock
+buffers, leaf-ordered chains, scan output buffers, the edge-rail grid fix
+and the post-route ECO stage. It closed clock pin slew at TT (worst 53.4
+ps, was 167 ps) and brought hold cells from 7,047 to 2,411 and placed
+cells from 58,962 to 54,482. It also broke function: the chain restitch
+after the tree left three scan output ports' old nets with the port's
+name, and the written netlist joins their logic to the ports, so
+equivalence, the gate-level bench, power and IR fail. The fault is fixed
+in commit 6a708db but has not been run through the flow. The ECO stage
+found the remaining hold (-5.9 ps) and slew misses, but neither of its
+repairs has been seen through (its detailed route starts over on the
+whole block, and the timer aborted on a threshold-voltage swap), so it
+now reports and passes the routed database on unchanged. Sign-off's
+router check and DRC find corner-spacing errors that the flow's router
+did not report, and LVS finds 16 shapes missing from the GDS; their
+causes are not yet found. Every miss stands in `signoff/pending`. Own
+checks of final-1 after the sign-off run (scan shift, SLVT share, clock
+skew, floorplan, census, views) had not finished when these figures were
+taken, except the census and the TT clock slew probe.
 
 ## RTL freeze
 
-The RTL is frozen at commit ea56665 (the RTL is unchanged since). After this point an RTL change
-needs a reason from a report, a review or a failing test. The frozen
-netlist has 17,493 um2 of cells and macros at the floorplan (scan flops
-included), so 52% utilization at 2:3 gives a core of 224.640 x 149.850 um
-(33,662 um2, 149.850 being the nearest row to 2:3) and, with four rows of
-margin, a die of 226.800 x 152.010 um (die_area_um2 34,476). The routed
-runs so far used the earlier outline, a core of 222.264 x 148.230 um at
-53.1%, and the next full run takes the frozen one.
+The RTL is frozen at commit ea56665 (the RTL is unchanged since). After
+this point an RTL change needs a reason from a report, a review or a
+failing test. The frozen netlist has 17,493 um2 of cells and macros at the
+floorplan (scan flops included), so 52% utilization at 2:3 gives a core
+of 224.640 x 149.850 um (33,662 um2, 149.850 being the nearest row to 2:3)
+and, with four rows of margin, a die of 226.800 x 152.010 um
+(die_area_um2 34,476). The flow uses this outline from commit f91cb10 on;
+runs up to route-3 used the earlier core of 222.264 x 148.230 um.
 
 ## Layout of the repository
 
@@ -112,10 +110,11 @@ apply.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus check, the flow through global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the placed database, and the scan shift simulation of the stitched netlist |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages into `build/reuss_fec`; `finish` writes the final database, netlist, SPEF and GDS |
-| `make handoff` | hand-off views in `build/reuss_fec/handoff`: GDS, abstract LEF, netlist, SPEF, Liberty for SS and FF (each written in a session with one corner loaded), and stand-alone SDC for both modes |
-| `make signoff` | the whole flow to GDS and the hand-off views, the full sign-off run, then the own checks (four-state simulation, scan shift simulation, SLVT share, clock skew and port registers, floorplan) on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make clock-skew`, `make check-vt`, `make check-floorplan` | the own clock, Vt and floorplan checks on a built database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages into `build/reuss_fec`; `route` ends with the post-route ECO stage (`flow/route_eco.tcl`), and `finish` writes the final database, netlist, SPEF and GDS |
+| `make handoff` | hand-off views in `build/reuss_fec/handoff`: GDS, abstract LEF, netlist, SPEF, Liberty for SS and FF (each written in a session with one corner loaded, with the block's 5% derate), and stand-alone SDC for both modes |
+| `make check-views` | the hand-off views as the top reads them: LEF outline, pins and obstructions, GDS top cell and size, and each port's Liberty timing against flat timing of the netlist and SPEF within 5 ps at SS and FF |
+| `make signoff` | the whole flow to GDS with the ECO stage, the hand-off views, the full sign-off run, then the own checks (four-state simulation, scan shift simulation, SLVT share, clock skew and port registers, floorplan, instance census, views) on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make clock-skew`, `make check-vt`, `make check-floorplan`, `make census` | the own clock, Vt and floorplan checks, and the instance counts by kind, on a built database |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
 Everything runs on eight threads unless `NUM_CORES` says otherwise, and
