@@ -12,18 +12,26 @@ in every cycle are given in the Reuss-FEC interface specification. These
 notes cover what the top-level team needs beyond that to place, connect
 and time the block.
 
-Figures are from run route-3 unless a figure names another run. The
-block is **not signed off**, and the misses that still stand are listed
-at the end.
+Each figure names the run that gave it. Run final-1 is the full
+rebuild by ``make signoff`` from a clean checkout on the frozen outline,
+and route-3 is the last run before it, on the older outline. The block
+is **not signed off**, and the misses that still stand are listed at the
+end. Note that final-1's netlist is not functionally correct: three scan
+output ports were moved to new nets while the old nets kept the port
+names, so the written netlist joins logic to those ports (two registers
+differ from the RTL, and 12 of 24 gate-level runs fail). The views of
+final-1 must not be used for integration until a run with the fix has
+passed equivalence; ``signoff/pending`` lists every miss.
 
 Outline and pins
 ================
 
-The block is a rectangle of 224.424 by 150.390 um with its origin at the
-lower left corner (route-3). The core is inset by 1.080 um on every
-side. The outline frozen with the RTL, which the next full run takes, is
-226.800 by 152.010 um, so pin positions will move with it. The pin plan
-by side and layer stays as below.
+The block is a rectangle of 226.800 by 152.010 um with its origin at the
+lower left corner. This outline was frozen with the RTL. The core is
+inset by 1.080 um on every side, which leaves 224.640 by 149.850 um.
+Pin positions below are read from the placed database of final-1. Pins
+are fixed from placement on, so the routed database has them at the
+same places.
 
 All signal pins sit on the die edge and reach 0.5 um into the block.
 M4 and M5 pins are 24 nm wide, M6 and M7 pins 32 nm.
@@ -34,52 +42,52 @@ M4 and M5 pins are 24 nm wide, M6 and M7 pins 32 nm.
    * - Pins
      - Edge
      - Layers
-     - Position (route-3)
+     - Position (final-1)
    * - ``west_llr[0]`` to ``west_llr[383]`` (codeword 0)
      - west
      - M4, M6 in turn
-     - y = 149.292 down to 76.304 um, bit 0 at the top
+     - y = 150.924 down to 77.072 um, bit 0 at the top
    * - ``west_valid``, ``west_hold``
      - west
      - M4, M6
-     - y = 75.468 and 74.960 um
+     - y = 76.236 and 75.728 um
    * - ``west_llr[384]`` to ``west_llr[767]`` (codeword 1)
      - west
      - M4, M6 in turn
-     - y = 74.124 down to 1.104 um, bit 384 at the top
+     - y = 74.892 down to 1.104 um, bit 384 at the top
    * - ``east_data`` and ``east_flag`` of symbols 0 to 11
      - east
      - M4, M6 in turn
-     - y = 149.100 down to 76.496 um
+     - y = 150.732 down to 77.264 um
    * - ``east_valid``
      - east
      - M4
-     - y = 75.180 um
+     - y = 75.996 um
    * - ``east_data`` and ``east_flag`` of symbols 12 to 23
      - east
      - M4, M6 in turn
-     - y = 73.932 down to 1.296 um
+     - y = 74.748 down to 1.296 um
    * - ``clk``, ``rst_n``, ``scan_en``
      - north
      - M7, M5, M5
-     - x = 112.208, 111.228 and 110.220 um
+     - x = 113.424, 112.380 and 111.420 um
    * - ``scan_in[i]``, ``scan_out[i]``
      - north
      - M5, M7
      - one pair above each sixteenth of the width, ``scan_in[0]`` at
-       x = 6.492 um and ``scan_out[15]`` at x = 217.936 um
+       x = 6.588 um and ``scan_out[15]`` at x = 220.240 um
    * - ``ring_clk``, ``ring_rst_n``, ``ring_scan_in``,
        ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
        ``ring_out_data``, ``ring_scan_out``
      - north
      - M7, M5 in turn
-     - x = 165.200 to 171.468 um, in that order
+     - x = 166.928 to 173.244 um, in that order
 
 Each codeword's 384 west pins are spread evenly over its half of the
 edge and snapped to the nearest track of their layer. That gives about
 0.19 um between neighbours, or 0.38 um on each layer. The DSP's output
 pins must line up with them, because the two blocks abut with no
-channel. For example ``west_llr[0]`` is on M4 at y = 149.292 um,
+channel. For example ``west_llr[0]`` is on M4 at y = 150.924 um,
 ``west_llr[1]`` the next pin down on M6, and ``west_llr[2]`` the next on
 M4 again. On the east edge each symbol's ten data bits are followed by
 its flag, so symbol 0 runs ``east_data[0]`` to ``east_data[9]``, then
@@ -295,7 +303,7 @@ open.
    * - Chains
      - Ports
      - Clock
-     - Length (route-3 final netlist)
+     - Length (final-1)
    * - 0 to 15
      - ``scan_in[i]`` to ``scan_out[i]``
      - clk
@@ -306,17 +314,24 @@ open.
      - 208 flops
 
 The clk flops are cut into sixteen strips of equal count by x, one chain
-a strip under its pins. A chain runs down the west half of its strip
-and back up the east half, so it starts and ends near the north edge.
-Each chain starts at its ``scan_in`` pin, through hold delay cells or
-a buffer, at the SI pin of a scan flop of its own domain, and ends at
-the QN output of a scan flop. That output also drives functional logic,
-and in 15 of the 17 chains it drives the pin with no buffer. For
-example ``scan_out[15]`` is driven straight from the east port flop of
-``east_data[44]``, so a load on ``scan_out[15]`` beyond the 10 fF of the
-budget also delays ``east_data[44]``. No chain ends on the first stage
-of a synchronizer, which is always followed by its own
-second stage, and the ring chain ends on a ``THRESHOLD`` send register.
+a strip under its pins. Once the clock tree is built, each chain is
+stitched again in the order of its clock leaves, so that most scan links
+join two flops on the same leaf and need no hold delay. The leaves in
+the west half of a strip are taken from north to south and those in the
+east half from south to north, so a chain starts and ends near the north
+edge. Each chain starts at its ``scan_in`` pin, through hold delay cells
+or a buffer, at the SI pin of a scan flop of its own domain, and ends at
+the QN output of a scan flop, which also drives functional logic. In 14
+of the 17 chains that output reaches the pin through a port buffer of
+its own. In chains 10, 11 and 14 the pin hangs on a repair buffer that
+also feeds functional logic, so a load on ``scan_out[10]``,
+``scan_out[11]`` or ``scan_out[14]`` beyond the 10 fF of the budget also
+slows that logic. For example ``scan_out[14]`` shares its buffer with the
+functional fanout of the east port flop of ``east_data[6]``. No chain
+ends on the first stage of a synchronizer, which is always followed by
+its own second stage, and the ring chain ends on a register of the
+counter snapshot. Chain lengths and ends were read from the final
+database of final-1.
 The kit's scan flop (SDFH) has only an inverted output, so each flop
 inverts. A chain of odd length returns its input inverted, so chain 2
 shows a pattern inverted after 869 shifts and chain 0 shows it as sent
@@ -326,9 +341,9 @@ Power
 =====
 
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a
-pitch of 21.6 um for each net and running the full height. VDD has 10
-straps, the first at x = 9.28 um, and VSS has 11, the first at
-x = 5.68 um. The M8 straps below them run the full width and are pins
+pitch of 21.6 um for each net and running the full height. In final-1
+VDD has 10 straps, whose left edges run from x = 9.28 um to
+x = 203.68 um, and VSS has 11, from x = 5.68 um to x = 221.68 um. The M8 straps below them run the full width and are pins
 as well (7 per net, VDD from y = 4.7 um and VSS from y = 2.5 um). The top
 connects to the M9 straps.
 
@@ -348,7 +363,7 @@ Views
 =====
 
 ``make handoff`` writes the views from the final database, and the set
-now in use comes from route-3.
+now in use comes from final-1.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +437,11 @@ ports are not compared because their bounds ignore clock latency, which
 a Liberty arc cannot express, and ``scan_en`` is held constant.
 
 The check ends with VIEWS PASS or VIEWS FAIL. On route-3's views it
-fails. The abstract passes, the GDS fails on its bounding box (see Open
-items), and the timing differences below stand. A positive figure means that the Liberty view
-shows more slack than flat timing, which is optimistic.
+failed. The abstract passed, the GDS failed on its bounding box, and the
+timing differences below stood. On final-1's views the GDS step passes,
+with a bounding box of exactly the abstract's 226.800 by 152.010 um.
+A positive figure means that the Liberty view shows more slack than flat
+timing, which is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -496,12 +513,12 @@ Open items
      - up to 29.5 ps optimistic on the inputs and 119.1 ps on hold at
        the outputs, see above
      - time the block flat, or keep the margins above
-   * - GDS bounding box
-     - 224.424 by 152.200 um against the abstract's 150.390 um
+   * - GDS layer 31/0
+     - final-1: the bounding box matches the abstract, and layer 31/0
+       lies inside the core (x = 49.516 to 177.266 um)
      - the flow's placement blockages around the macro rows stand in
-       the GDS on layer 31/0, which is no layer of the kit, and reach
-       0.92 um beyond the north and south edges; strip that layer
-       before merging
+       the GDS on layer 31/0, which is no layer of the kit; strip that
+       layer before merging
    * - SRAM power and timing
      - 6.3 mW a macro in power and IR drop; typical-only timing
      - internal figures through the SRAMs are estimates
