@@ -78,7 +78,7 @@ $(HANDOFF)/reuss_fec_ff.lib: $(HANDOFF)/reuss_fec_ff.spef $(HANDOFF_INPUTS) cons
 # Port delays count from the register clock pin nearest the mean arrival at
 # both corners. Each mode is read in a session with the tree and both
 # corners loaded and written out from there, naming that pin, so the result
-# needs no helper script.
+# needs no script of its own.
 HANDOFF_SPEFS = $(HANDOFF)/reuss_fec_ss.spef $(HANDOFF)/reuss_fec_ff.spef
 CONSTRAINT_VIEW = $(WRITE_VIEW) HANDOFF_VIEW=constraints \
 	HANDOFF_SLOW_SPEF=$(HANDOFF)/reuss_fec_ss.spef HANDOFF_FAST_SPEF=$(HANDOFF)/reuss_fec_ff.spef
