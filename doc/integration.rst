@@ -21,7 +21,11 @@ output ports were moved to new nets while the old nets kept the port
 names, so the written netlist joins logic to those ports (two registers
 differ from the RTL, and 12 of 24 gate-level runs fail). The views of
 final-1 must not be used for integration until a run with the fix has
-passed equivalence; ``signoff/pending`` lists every miss.
+passed equivalence; ``signoff/pending`` lists every miss. The outline,
+pins, chains and power pins below are final-1's; the clock arrival, the
+port margins, the Liberty differences, power and IR drop are still
+route-3's, since final-1 gave no power or IR figure and its clock check
+was not carried into this document.
 
 Outline and pins
 ================

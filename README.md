@@ -42,7 +42,7 @@ share of power and IR drop, are estimates.
 | Utilization, outline | 52% to start, 2:3, die 34,476 um2 | 52.0% at the floorplan; die 226.800 x 152.010 um (34,476 um2) | met |
 | Cells | about 50,000 placed | 54,482 placed cells, 2,411 of them hold cells (route-3: 58,962 and 7,047) | over plan by the hold cells |
 | Clock slew | 60 ps at TT | worst 53.4 ps at TT (own probe on the final SPEF; sign-off's slew items pass) | met |
-| Skew, port registers | 80 ps; port registers within 44.45 ps | port registers up to 51.1 ps at SS on 2 of 1,080 | missed |
+| Skew, port registers | 80 ps; port registers within 44.45 ps | skew 93.3 ps at SS (own script); port registers up to 51.1 ps at SS on 2 of 1,080 | missed |
 | Slew, port buffers | Liberty's limits; a buffer at each port | 3 pins up to 335 ps (limit 320); every output buffered | missed |
 | Routing, DRC | no violation, no class beyond a stock block's | flow's router 0 violations; sign-off finds corner-spacing on M2 to M4 and M2.S.6, M3.S.6 markers | missed |
 | LVS | connectivity clean | 16 database shapes missing from the GDS | missed |
@@ -65,10 +65,12 @@ whole block, and the timer aborted on a threshold-voltage swap), so it
 now reports and passes the routed database on unchanged. Sign-off's
 router check and DRC find corner-spacing errors that the flow's router
 did not report, and LVS finds 16 shapes missing from the GDS; their
-causes are not yet found. Every miss stands in `signoff/pending`. Own
-checks of final-1 after the sign-off run (scan shift, SLVT share, clock
-skew, floorplan, census, views) had not finished when these figures were
-taken, except the census and the TT clock slew probe.
+causes are not yet found. Every miss stands in `signoff/pending`. Of the own
+checks on final-1, the four-state simulation, the scan shift simulation
+and the floorplan check pass; the clock check misses at SS (skew 93.3 ps
+against 80, port registers up to 51.1 ps against the planned 30), and
+the view check ends VIEWS FAIL (Liberty against flat timing beyond 5 ps;
+GDS and abstract pass).
 
 ## RTL freeze
 
