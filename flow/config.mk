@@ -63,9 +63,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # Hold inside the block reads a few ps worse in flat timing at the top.
 export HOLD_SLACK_MARGIN = 10
 
-# Routed slew came out up to 6% over the Liberty limit on nets that the
-# placement estimate passed, so repair aims 20% under it.
-export SLEW_MARGIN = 20
+# Routed slew came out over the Liberty limit (320 ps at SS) on nets that
+# the estimate passed: route-3 up to 339 ps with repair aiming 10% under
+# the limit, run final-1 up to 335 ps aiming 20% under (256 ps), so routed
+# slew reached 1.31 times the aim. Aiming 30% under (224 ps) leaves that
+# ratio 293 ps.
+export SLEW_MARGIN = 30
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -216,6 +216,7 @@ foreach pin $::sram_clock_pins name $sram_buffer_names {
 # in front of such a gate's clock pin delay its whole group alike, about 20 ps
 # each at SS. Arrivals here are late ones at SS.
 set buffer_delay 20.0
+set late_bound 15.0
 set registers [all_registers -clock clk -edge_triggered -clock_pins]
 set total 0.0
 foreach pin $registers {
@@ -239,6 +240,19 @@ foreach inst [$block getInsts] {
     }
     set deficit [expr {$register_mean - $total / [llength $sinks]}]
     set count [expr {int(round(($deficit - 5.0) / $buffer_delay))}]
+    # A gate whose mean is early can still hold late flops behind a long
+    # leaf's buffer. Run final-1 delayed such a gate (LLR buffer staging
+    # group 5) by 25 ps, and routed, its last port register clocked 51 ps
+    # after the port registers' mean at SS (sign-off allows 44.45), while
+    # the flops of its neighbouring group captured a port register's data
+    # 5.9 ps too late for hold at FF. No flop of a delayed gate may end
+    # later than late_bound after the mean.
+    set latest 0.0
+    foreach sink $sinks {
+        set latest [expr {max($latest, [get_property [get_pins [$sink getName /]] arrival_max_rise])}]
+    }
+    set room [expr {int(floor(($register_mean + $late_bound - $latest) / $buffer_delay))}]
+    set count [expr {max(0, min($count, $room))}]
     for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$clock_pin getName /]] \
             -buffer_name gate_delay_buffer -net_name gate_delay

@@ -18,14 +18,30 @@ proc note {text} {
 }
 
 # Timing on extracted parasitics
+# Extraction runs in an OpenROAD process of its own, on a copy of the
+# database. In this session it would rewrite the wires' encoding, and the
+# database written at the end of the stage would carry the rewritten wires:
+# run final-1 lost vias and wire ends that way (20,786 minimum-area and
+# 4,605 corner-spacing errors on M3 at sign-off, 16 shapes short in the
+# GDS), while detailed routing had ended with none.
 proc extracted_timing {} {
-    if {![info exists ::eco_corner]} {
-        define_process_corner -ext_model_index 0 X
-        set ::eco_corner X
-    }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set copy $::env(RESULTS_DIR)/5_3_route_eco_copy.odb
     set spef $::env(RESULTS_DIR)/5_3_route_eco.spef
-    write_spef $spef
+    set script $::env(RESULTS_DIR)/5_3_route_eco_rcx.tcl
+    write_db $copy
+    set out [open $script w]
+    puts $out "read_db {$copy}"
+    puts $out "define_process_corner -ext_model_index 0 X"
+    puts $out "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+    puts $out "write_spef {$spef}"
+    close $out
+    file delete $spef
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $threads -exit $script \
+            >& $::env(LOG_DIR)/5_3_route_eco_rcx.log} error] || ![file exists $spef]} {
+        error "ECO: extraction failed ($error); see $::env(LOG_DIR)/5_3_route_eco_rcx.log"
+    }
+    file delete $copy
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
