@@ -285,3 +285,39 @@ not report, DRC the matching M2.S.6 and M3.S.6 markers, and LVS 16
 database shapes missing from the GDS; their causes were not found in
 this session. The own checks after the sign-off run had not finished
 when the figures were taken.
+
+Between final-1 and final-2
+===========================
+
+Routing, DRC and LVS. The checker's router check on final-1's final
+database found 33,179 markers (20,786 minimum-area on M2, 4,605 corner
+spacing on M3), where detailed route had ended with none. A probe ran the
+router's own DRC over one 10 x 10 um box (190-200, 70-80 um) of both
+databases: ``5_2_route.odb`` gave 9 markers (at the box's edge, the same
+in every run of the probe), ``6_final.odb`` 9,544. The two differ by the
+ECO stage alone, which extracted parasitics in the flow's session and
+wrote the database afterwards: extraction rewrote the wires' encoding
+there, and the written database (151 MB against 116 MB) carried wires
+with vias and ends lost. The stage now writes a copy of the database and
+extracts in an OpenROAD process of its own. The same probe on the stage's
+output gave 9 markers and a database of the routed size, with the same
+timing figures as before (setup +27.8 ps, hold -5.9 ps, 3 slew misses).
+The 16 shapes missing from final-1's GDS are expected to have the same
+cause; LVS on final-2 decides it.
+
+Port registers and hold. A probe timed final-1's routed database on the
+stage's SPEF at SS. ``u_llr_buffer.u_staged.g_group[5].stored[381]``
+clocks at 475.4 ps: its gate carries a delay buffer (25 ps) that the
+early-gate pass added because the gate's flops were early on average,
+and below the gate a long leaf's buffer (BUFx4) hangs 24 ps of wire away
+from its level-2 driver, so the flop's leaf takes 71.6 ps from that
+driver where its neighbour ``stored[380]`` takes 29.7 ps. The hold miss
+at FF, ``u_input.u_llr.g_group[11].stored[755]`` to
+``u_llr_buffer.u_staged.g_group[11].stored[755]/D``, has the same form:
+an inverter between a west port register and a staging flop whose gate
+also carries a delay buffer. The early-gate pass now adds a buffer only
+while the gate's latest flop stays within 15 ps of the registers' mean
+(placement estimate at SS).
+
+Slew. Final-1's three pins over 320 ps at SS (up to 335 ps) had passed
+repair aiming 20% under the limit; ``SLEW_MARGIN`` is now 30.
