@@ -146,9 +146,15 @@ proc stitch {order input output} {
 
     # The scan output, where synthesis left a constant, through its output
     # buffer where the port has one
+    # A buffer counts as the port's own only when the port's net has no
+    # other load. After repair, a chain end's buffer can drive both the port
+    # and a slew buffer in front of that flop's functional loads (run
+    # final-1: scan_out[10], [11] and [14]); moving such a buffer's input
+    # would hand those loads to the new chain end.
     set port [$block findBTerm $output]
     set driver [driver_of [$port getNet]]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+            && [llength [[$port getNet] getITerms]] == 1} {
         set sink [[$driver getInst] findITerm A]
         set old [$sink getNet]
         $sink disconnect
@@ -159,9 +165,9 @@ proc stitch {order input output} {
         $port connect $net
 
         # A net keeps the name of the port it was made for. One that still
-        # drives logic once the port has left must be renamed, or the
-        # written netlist joins that logic to the port again.
-        if {[llength [$old getITerms]] > 1} {
+        # has pins once the port has left must be renamed, or the written
+        # netlist joins them to the port again.
+        if {[llength [$old getITerms]] > 0} {
             $old rename "[string map {[ _ ] _} [$port getName]]_unchained"
         }
     }
