@@ -321,3 +321,15 @@ while the gate's latest flop stays within 15 ps of the registers' mean
 
 Slew. Final-1's three pins over 320 ps at SS (up to 335 ps) had passed
 repair aiming 20% under the limit; ``SLEW_MARGIN`` is now 30.
+
+Function. The restitch fix of 6a708db renamed the old net only where the
+port was joined to its chain end directly, and a probe of final-1's tree
+database showed that none of the three broken outputs took that branch:
+each port net held a repair buffer (``wire7107`` on ``scan_out[10]``)
+that drove the port and a slew buffer (``load_slew7106``) in front of the
+old chain end's functional loads. The restitch took that buffer for the
+port's own and moved its input to the new chain end, so the functional
+loads moved with it. A buffer now counts as the port's own only when the
+port's net has no other pin; otherwise the port leaves the net, which is
+renamed, and the tree hook gives the port a buffer of its own. A probe of
+every port of final-1's databases found no other net named after a port.
