@@ -12,20 +12,17 @@ in every cycle are given in the Reuss-FEC interface specification. These
 notes cover what the top-level team needs beyond that to place, connect
 and time the block.
 
-Each figure names the run that gave it. Run final-1 is the full
-rebuild by ``make signoff`` from a clean checkout on the frozen outline,
-and route-3 is the last run before it, on the older outline. The block
-is **not signed off**, and the misses that still stand are listed at the
-end. Note that final-1's netlist is not functionally correct: three scan
-output ports were moved to new nets while the old nets kept the port
-names, so the written netlist joins logic to those ports (two registers
-differ from the RTL, and 12 of 24 gate-level runs fail). The views of
-final-1 must not be used for integration until a run with the fix has
-passed equivalence; ``signoff/pending`` lists every miss. The outline,
-pins, chains and power pins below are final-1's; the clock arrival, the
-port margins, the Liberty differences, power and IR drop are still
-route-3's, since final-1 gave no power or IR figure and its clock check
-was not carried into this document.
+Each figure names the run that gave it. Run final-2 is the full rebuild
+by ``make signoff`` from a clean checkout of commit 5ec48cb; run final-1
+and route-3 are the runs before it. The block is **not signed off**:
+final-2 misses hold at FF by 1.6 ps on 3 endpoints, and the misses that
+still stand are listed at the end and in ``signoff/pending``. Final-2's
+netlist is equal to the RTL, its 24 gate-level runs pass, and its IR drop
+is 1.69% on VDD and 1.99% on VSS with 98.9 mW at TT on the workload. The
+outline, pins, chains and power pins below are final-1's, which final-2
+keeps; the clock arrival, the port margins and the Liberty differences in
+the sections below are still route-3's or final-1's where they say so,
+and have not been renewed from final-2 in this document.
 
 Outline and pins
 ================

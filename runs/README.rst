@@ -124,12 +124,22 @@ beside this one.
        the memory limit beside final-1's detailed route
      - 58,962 before
      - not recorded
+   * - final-2
+     - ``make signoff`` from a clean checkout of 5ec48cb, to GDS, the
+       full sign-off run and the own checks (4 h 17 min, 26.8 GB)
+     - 0 (worst slack +28.1, sign-off)
+     - 0
+     - -1.6 at FF on 3 endpoints (sign-off)
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 54,910 placed cells, 2,701 hold cells
+     - 9,265 (sign-off)
 
 Cell counts leave out the six macros, taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
---record`` (``make signoff SIGNOFF_FLAGS=--record``); its last row comes
-from run final-1 (``excerpts/signoff_final1.txt``), the one before from
+--record`` (``make signoff SIGNOFF_FLAGS=--record``); its last rows come
+from run final-2 (``excerpts/signoff_final2.txt``), the ones before from final-1 (``excerpts/signoff_final1.txt``) and
 route-3 (``excerpts/signoff_route3.txt``). Route-1's recorded run is in
 ``excerpts/signoff_route1_recorded.txt``. Runs cts-2 and grt-1
 used six threads.

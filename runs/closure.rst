@@ -333,3 +333,64 @@ loads moved with it. A buffer now counts as the port's own only when the
 port's net has no other pin; otherwise the port leaves the net, which is
 renamed, and the tree hook gives the port a buffer of its own. A probe of
 every port of final-1's databases found no other net named after a port.
+
+Run final-2
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+5ec48cb, eight threads, build folder empty, in one go: 4 h 17 min wall
+time to the end of the own checks, 26.8 GB peak (detailed routing, which
+took 1 h 57 min and ended with 0 violations). The ECO stage read setup
++28.1 ps, hold -1.6 ps, no slew, load or port-buffer miss, and passed the
+database on at its routed size (117.7 MB). A probe of the tree database
+found every scan output's net free of other loads, and the scan shift
+simulation passed on it. Sign-off's verdict lines are in
+``excerpts/signoff_final2.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - Final-1
+     - Final-2
+   * - Equivalence, gate-level runs
+     - 2 registers differ; 12 of 24 fail
+     - equal; 24 of 24 pass
+   * - Router check, DRC, LVS
+     - 33,179 markers; M2.S.6 and M3.S.6; 16 shapes short
+     - every item passes
+   * - Setup / hold
+     - +27.8 / -5.9 ps (2 endpoints)
+     - +28.1 / -1.6 ps (3 endpoints)
+   * - Port registers from the mean, SS
+     - 51.1 ps on 2 of 1,080 (limit 44.45)
+     - 42.5 ps, none over
+   * - Clock pin slew at TT
+     - 53.4 ps (own probe)
+     - 37.7 ps
+   * - Worst slew at SS
+     - 335 ps, 3 pins over 320
+     - 281.9 ps, none over
+   * - IR drop VDD / VSS; power at TT
+     - not measured
+     - 1.69% / 1.99%; 98.9 mW
+   * - Hold cells (SI / D / other); placed cells
+     - 2,411 (920 / 133 / 1,358); 54,482
+     - 2,701 (951 / 393 / 1,357); 54,910
+   * - Own clock check at SS: skew, port registers
+     - 93.3 ps, up to 51.1 ps
+     - 89.0 ps, up to 42.5 ps
+
+The verdict is SIGNOFF FAIL. The hold miss is real: the worst endpoint is
+a scan link, ``u_record.u_data.g_group[1].stored[111]`` QN straight to
+``u_input.u_llr.g_group[6].stored[442]`` SI, whose capture leaf sits
+40 ps later in the tree; the two others are west port register to
+staging flop links of gate group 11 (-0.4 ps). Their routed hold came
+out more than the flow's 10 ps margin below the global-route estimate.
+Ten other classes read FAIL only because the run's commit still held
+final-1's pending rows for them: every item under those rows passed, and
+sign-off fails a pending row that covers nothing. The rows were removed
+after the run. Not yet tried: a hold margin above 10 ps at the tree and
+global route, or an ECO repair of the three endpoints that routes only
+their nets. Hold cells rose by 290 over final-1, most on flop D pins,
+after the early-gate pass stopped delaying gates with late leaves.

@@ -11,7 +11,7 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 
 ![Routed layout](runs/route.png)
 
-The routed block (run final-1), cells coloured by unit: the codeword-0
+The routed block (run final-2), cells coloured by unit: the codeword-0
 macros stand in the north row and the codeword-1 macros in the south
 row, with the input stage and pass 1 to the west, the syndrome unit,
 record and update in the corridor between the rows, and pass 2 and the
@@ -19,58 +19,50 @@ east port flops to the east.
 
 ## Targets and results
 
-Figures come from run final-1: `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit dcc6090 with an empty build folder, on eight
-threads (`runs/closure.rst`, `runs/excerpts/signoff_final1.txt`,
-`runs/signoff.csv`). It ran to detailed routing in one go (2 h 26 min,
-26.8 GB peak). Its ECO stage ran with later versions of
-`flow/route_eco.tcl` alone, pulled into the checkout one after another
-(commits a96551f, stopped; 7c51aca and 33039b8, which failed; 5429aa3,
-which passed the routed database on), and the run went on from there; every other input is that of dcc6090. The
-SRAM has a typical-only timing view, so paths through it, and the SRAM
-share of power and IR drop, are estimates.
+Figures come from run final-2: `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 5ec48cb with an empty build folder, on eight
+threads, in one go from synthesis to the own checks (`runs/closure.rst`,
+`runs/excerpts/signoff_final2.txt`, `runs/signoff.csv`). The flow took
+4 h 17 min to the end of the sign-off run and the own checks, detailed
+routing 1 h 57 min of it at a peak of 26.8 GB. Later commits change only
+documents, the pending list, run records and the layout picture. The SRAM
+has a typical-only timing view, so paths through it, and the SRAM share of
+power and IR drop, are estimates.
 
-| Target | Specification | Measured (final-1 unless named) | Status |
+| Target | Specification | Measured (final-2) | Status |
 |---|---|---|---|
-| Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`, RTL) | met on RTL |
-| Latency | fixed, at most 100 enabled cycles | 85 for every beat (RTL) | met on RTL |
-| Bit-exact against the model | every east output in every cycle | 12 of 12 runs pass on the RTL and the synthesized netlist; 12 of 24 gate-level runs fail on the final netlist (east_flag bit 7) | missed |
-| Equivalence | final netlist equal to synthesis and RTL | 2 of 14,102 registers differ (restitch naming fault, fixed in commit 6a708db, not yet rerun) | missed |
+| Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`, RTL) | met |
+| Latency | fixed, at most 100 enabled cycles | 85 for every beat | met |
+| Bit-exact against the model | every east output in every cycle | 24 of 24 gate-level runs pass on the final netlist | met |
+| Equivalence | final netlist equal to synthesis and RTL | equal (items pass; the class reads FAIL only for final-1's stale pending row) | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; both mutant bars pass, survivors 8, 90 and 105 argued in the review table | met |
-| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +27.8 ps | met |
-| Hold | 8 ps uncertainty, SS and FF | -5.9 ps at FF on 2 of 30,018 endpoints | missed |
-| Utilization, outline | 52% to start, 2:3, die 34,476 um2 | 52.0% at the floorplan; die 226.800 x 152.010 um (34,476 um2) | met |
-| Cells | about 50,000 placed | 54,482 placed cells, 2,411 of them hold cells (route-3: 58,962 and 7,047) | over plan by the hold cells |
-| Clock slew | 60 ps at TT | worst 53.4 ps at TT (own probe on the final SPEF; sign-off's slew items pass) | met |
-| Skew, port registers | 80 ps; port registers within 44.45 ps | skew 93.3 ps at SS (own script); port registers up to 51.1 ps at SS on 2 of 1,080 | missed |
-| Slew, port buffers | Liberty's limits; a buffer at each port | 3 pins up to 335 ps (limit 320); every output buffered | missed |
-| Routing, DRC | no violation, no class beyond a stock block's | flow's router 0 violations; sign-off finds corner-spacing on M2 to M4 and M2.S.6, M3.S.6 markers | missed |
-| LVS | connectivity clean | 16 database shapes missing from the GDS | missed |
-| IR drop, power | 3% a rail | not measured: the workload fails on the final netlist; edge-rail fix shown on the floorplan (`runs/closure.rst`) | open |
+| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +28.1 ps | met |
+| Hold | 8 ps uncertainty, SS and FF | -1.6 ps at FF on 3 of 30,018 endpoints (+5.5 ps at SS) | missed |
+| Utilization, outline | 52% to start, 2:3, die 34,476 um2 | 52.0% at the floorplan; die 226.800 x 152.010 um | met |
+| Cells | about 50,000 placed | 54,910 placed cells, 2,701 of them hold cells (route-3: 58,962 and 7,047) | over plan by the hold cells |
+| Clock slew | 60 ps at TT | worst 37.7 ps (sign-off) | met |
+| Port registers | within 44.45 ps of the mean (sign-off) | up to 42.5 ps at SS, 0 of 1,080 over | met |
+| Skew | 80 ps (own clock check) | 89.0 ps at SS | missed (own check) |
+| Slew, port buffers | Liberty's limits; a buffer at each port | worst 281.9 ps at SS (limit 320); every output buffered | met |
+| Routing, DRC, LVS | no violation; connectivity clean | router and DRC items pass, LVS items pass | met |
+| IR drop, power | 3% a rail | VDD 1.69%, VSS 1.99%; 98.9 mW at TT on the workload | met |
 | Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF FAIL | not signed off |
 
-The design is **not signed off**. Run final-1 is the first `make signoff`
-from a clean checkout with the frozen outline, the long-leaf clock
-buffers, leaf-ordered chains, scan output buffers, the edge-rail grid fix
-and the post-route ECO stage. It closed clock pin slew at TT (worst 53.4
-ps, was 167 ps) and brought hold cells from 7,047 to 2,411 and placed
-cells from 58,962 to 54,482. It also broke function: the chain restitch
-after the tree left three scan output ports' old nets with the port's
-name, and the written netlist joins their logic to the ports, so
-equivalence, the gate-level bench, power and IR fail. The fault is fixed
-in commit 6a708db but has not been run through the flow. The ECO stage
-found the remaining hold (-5.9 ps) and slew misses, but neither of its
-repairs has been seen through (its detailed route starts over on the
-whole block, and the timer aborted on a threshold-voltage swap), so it
-now reports and passes the routed database on unchanged. Sign-off's
-router check and DRC find corner-spacing errors that the flow's router
-did not report, and LVS finds 16 shapes missing from the GDS; their
-causes are not yet found. Every miss stands in `signoff/pending`. Of the own
-checks on final-1, the four-state simulation, the scan shift simulation
-and the floorplan check pass; the clock check misses at SS (skew 93.3 ps
-against 80, port registers up to 51.1 ps against the planned 30), and
-the view check ends VIEWS FAIL (Liberty against flat timing beyond 5 ps;
-GDS and abstract pass).
+The design is **not signed off**. Sign-off's verdict on final-2 is
+SIGNOFF FAIL with one real miss: hold at FF, -1.6 ps on 3 endpoints in
+both modes (two scan and port links whose routed hold came out below the
+flow's 10 ps margin). Every other item of every class passes. Ten classes
+(gatesim, equiv, rtl, routing, power, ir, drc, lvs, clocks, electrical)
+still read FAIL in that run because the run's commit carried final-1's
+pending rows for them, and sign-off fails a pending row under which
+nothing fails; those rows are now removed, and `signoff/pending` holds
+only the hold miss. No sign-off run has yet been made with the trimmed
+list. Of the own checks on final-2, the four-state simulation, the scan
+shift simulation and the floorplan check pass; the clock check misses at
+SS (skew 89.0 ps against 80, port registers up to 42.5 ps against the
+planned 30, 19 misses), and the view check ends VIEWS FAIL (the Liberty
+views' single clock-to-output arc and their input checks without the 5% derate,
+`doc/integration.rst`).
 
 ## RTL freeze
 
@@ -87,7 +79,7 @@ runs up to route-3 used the earlier core of 222.264 x 148.230 um.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface specification and the design review table |
+| `doc/` | the specification, the interface specification, the design review table, the integration notes and the release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the bit-exact reference model and the generator of the bench's cases |
 | `tests/` | model self-checks; `tests/cases/` holds the generated bench cases |
