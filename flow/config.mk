@@ -60,8 +60,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
-# Hold inside the block reads a few ps worse in flat timing at the top.
-export HOLD_SLACK_MARGIN = 10
+# Hold repair aims 20 ps over zero at the tree and at global route. With
+# 10 ps, run final-2's routed hold came out at -1.6 ps at FF on three
+# links that global route had left at 10 ps or more, so routing took at
+# least 11.6 ps off them; hold inside the block also reads a few ps worse
+# in flat timing at the top.
+export HOLD_SLACK_MARGIN = 20
 
 # Routed slew came out over the Liberty limit (320 ps at SS) on nets that
 # the estimate passed: route-3 up to 339 ps with repair aiming 10% under
