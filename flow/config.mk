@@ -60,12 +60,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
-# Hold repair aims 20 ps over zero at the tree and at global route. With
-# 10 ps, run final-2's routed hold came out at -1.6 ps at FF on three
-# links that global route had left at 10 ps or more, so routing took at
-# least 11.6 ps off them; hold inside the block also reads a few ps worse
+# Hold repair aims 15 ps over zero at the tree and at global route. With
+# 10 ps, run final-2's routed hold came out at -1.6 ps at FF on three links
+# that global route had left at 10 ps or more, so routing took at least
+# 11.6 ps off them. Repair of final-3's placement at the tree gave 2,505
+# hold buffers at 10 ps, 3,514 at 13 ps and stopped past 11,000 at 20 ps
+# (RSZ-0060); twice the 5% derate on the clock network during hold repair
+# gave 5,652 at 10 ps, since it also charged every input port the capture
+# flop's whole clock path. Hold inside the block also reads a few ps worse
 # in flat timing at the top.
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 
 # Routed slew came out over the Liberty limit (320 ps at SS) on nets that
 # the estimate passed: route-3 up to 339 ps with repair aiming 10% under
