@@ -394,3 +394,56 @@ after the run. Not yet tried: a hold margin above 10 ps at the tree and
 global route, or an ECO repair of the three endpoints that routes only
 their nets. Hold cells rose by 290 over final-1, most on flop D pins,
 after the early-gate pass stopped delaying gates with late leaves.
+
+Hold margin after final-2
+=========================
+
+Final-2's three hold misses met the 10 ps margin at global route and lost
+at least 11.6 ps in routing. Two ways of giving hold repair more room
+were tried on the tree stage alone, each from the same placement
+(``excerpts/hold_margin_trials.txt``).
+
+Run final-3, ``make signoff`` from a clean checkout of e8887b6 with
+``HOLD_SLACK_MARGIN`` 20 and twelve threads, stopped in the tree stage:
+at 20 ps, 13,788 endpoints wanted hold repair, and repair ended at
+11,277 buffers with ``RSZ-0060 Max buffer count reached``, its worst
+endpoint ``u_clk_reset_sync.stage1`` SI (the head of scan chain 13,
+driven from ``scan_in[13]``) still 13.2 ps short of the margin.
+
+The stage was then run on final-3's placement with other settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair at the tree
+     - Endpoints to repair
+     - Hold buffers added
+   * - margin 10 ps (final-2's setting)
+     - 2,160
+     - 2,505
+   * - margin 13 ps
+     - 3,004
+     - 3,514
+   * - margin 15 ps
+     - 3,926
+     - 4,489
+   * - margin 20 ps (final-3)
+     - 13,788
+     - 11,277, stopped
+   * - margin 10 ps, clock network at 0.925 / 1.075 for hold repair
+     - 3,560
+     - 4,275
+   * - margin 10 ps, clock network at 0.90 / 1.10 for hold repair
+     - 4,926
+     - 5,652
+
+Between 15 and 20 ps the count of endpoints jumps almost fourfold: most
+scan links from a flop to its neighbour on the same leaf have 15 to 20 ps
+of hold of their own. The derated clock network was meant to add margin
+only where launch and capture flops sit on different branches, as in
+final-2's misses, but an input port has no clock path of its own, so the
+derate charged every port path the capture flop's whole clock path, and
+it cost more buffers than a flat margin for the same gain on final-2's
+links. The flow now repairs hold to 15 ps at the tree and at global
+route: 3.4 ps over the largest loss seen in final-2, for about 2,000 more
+hold buffers at the tree than 10 ps.
