@@ -95,12 +95,18 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $ports == 0} {
 }
 
 # Repair mode
-# Neither repair has yet been seen through on a routed database of this
-# block: the cell ECO's detailed route started over on the whole block,
-# and the timer aborted on the first threshold-voltage swap (an assertion
-# in its edge table). By default the ECO reports the misses and passes the
-# routed database on unchanged; ECO_MODE = swaps or cells runs a repair.
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "report"}]
+# By default (ECO_MODE = swaps) the ECO mends what it can by swapping cells
+# for their twins of another threshold voltage, which leaves every wire as
+# it is; on run final-4's routed database two swaps took hold from -0.8 to
+# +5.7 ps with setup unchanged. ECO_MODE = cells goes on, where swaps fall
+# short, to new and resized cells with an incremental global and detailed
+# route in this session; its detailed route started over on the whole
+# block when it was tried, so it is not the default. ECO_MODE = report
+# only reports the misses.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swaps"}]
+if {$mode ni {report swaps cells}} {
+    error "ECO: unknown ECO_MODE $mode"
+}
 if {$mode eq "report"} {
     note "misses reported, not repaired (ECO_MODE = report); the routed database passes on unchanged"
     close $::report_file
@@ -129,17 +135,28 @@ proc vt_twin {master step} {
     return [expr {[llength $twin] ? [lindex $twin 0] : ""}]
 }
 
+# A path end from find_timing_paths is freed as soon as the timer searches
+# again, which a slack query or a swap makes it do: reading one after that
+# stopped the timer with signal 11 in PathExpanded. The output pins of every
+# short path are therefore read first, and slacks and swaps come after.
 proc swap_for_hold {margin} {
-    set swaps 0
+    set paths {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
             -group_path_count 5000 -endpoint_path_count 1] {
-        set points [get_property $path_end points]
-        set best ""
-        foreach point [lrange $points 0 end-1] {
+        set outputs {}
+        foreach point [lrange [get_property $path_end points] 0 end-1] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} {
-                continue
+            if {[get_property $pin direction] eq "output"} {
+                lappend outputs [get_full_name $pin]
             }
+        }
+        lappend paths $outputs
+    }
+    set chosen [dict create]
+    foreach outputs $paths {
+        set best ""
+        foreach name $outputs {
+            set pin [get_pins $name]
             set cell [get_cells -of_objects $pin]
             set twin [vt_twin [get_property $cell ref_name] 1]
             set spare [get_property $pin slack_max]
@@ -151,11 +168,14 @@ proc swap_for_hold {margin} {
             }
         }
         if {$best ne ""} {
-            replace_cell [lindex $best 1] [lindex $best 2]
-            incr swaps
+            dict set chosen [get_full_name [lindex $best 1]] [get_name [lindex $best 2]]
         }
     }
-    return $swaps
+    dict for {cell twin} $chosen {
+        note "hold: [get_property [get_cells $cell] ref_name] $cell becomes $twin"
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */$twin] 0]
+    }
+    return [dict size $chosen]
 }
 
 proc swap_for_slew {} {
@@ -181,10 +201,10 @@ proc swap_for_slew {} {
     return $swaps
 }
 
-if {$mode eq "swaps" && $ports == 0} {
+if {$mode in {swaps cells} && $ports == 0} {
     set swaps 0
     for {set round 0} {$round < 8} {incr round} {
-        set hold_swaps [swap_for_hold 2.0]
+        set hold_swaps [swap_for_hold 5.0]
         set slew_swaps [swap_for_slew]
         incr swaps [expr {$hold_swaps + $slew_swaps}]
         lassign [misses] setup hold slews caps ports
@@ -199,6 +219,12 @@ if {$mode eq "swaps" && $ports == 0} {
         close $::report_file
         return
     }
+}
+if {$mode eq "swaps"} {
+    note [format "swaps left setup %.1f ps, hold %.1f ps, %d slew and %d load misses, %d outputs without a buffer; the database passes on with the swaps made (ECO_MODE = cells goes further)" \
+        $setup $hold $slews $caps $ports]
+    close $::report_file
+    return
 }
 
 # Pins and places of every net, to find the nets that an edit touched
