@@ -4,7 +4,7 @@ Reuss-FEC runs
 
 One row for each flow run that decided something. Slack and area are at
 the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF with
-8 ps. Runs use eight threads. Records of the runs are the ``.rst`` files
+8 ps. Runs use eight threads, except final-3, final-4 and final-4e, which use twelve. Records of the runs are the ``.rst`` files
 beside this one.
 
 .. list-table::
@@ -134,13 +134,60 @@ beside this one.
      - 0 router violations; sign-off's router, DRC and LVS items pass
      - 54,910 placed cells, 2,701 hold cells
      - 9,265 (sign-off)
+   * - final-3
+     - ``make signoff`` from a clean checkout of e8887b6 (hold margin
+       20 ps), twelve threads; stopped in the tree stage
+     - not reached
+     - not reached
+     - repair stopped at 11,277 hold buffers (RSZ-0060)
+     - not routed
+     - not routed
+     - not reached
+     - not reached
+   * - cts-4 to cts-8
+     - final-3's placement, the tree stage alone with hold margins of
+       10, 13 and 15 ps and a derated clock network
+       (``closure.rst``, ``excerpts/hold_margin_trials.txt``)
+     - not recorded
+     - not recorded
+     - +10.0 / +13.0 / +15.0 (placement estimate)
+     - not routed
+     - not routed
+     - 2,505 / 3,514 / 4,489 hold buffers at 10 / 13 / 15 ps; 4,275
+       and 5,652 with the derated clock network
+     - not recorded
+   * - final-4
+     - ``make signoff`` from a clean checkout of e77bc85 (hold margin
+       15 ps), twelve threads, to GDS and the full sign-off run (2 h
+       19 min to sign-off's verdict; detailed route 56 min, 28.2 GB)
+     - 0 (worst slack +30.3, sign-off)
+     - 0
+     - -0.8 at FF on 2 endpoints (sign-off); -9.7 setup and +15.0 hold
+       at global route
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 56,918 placed cells
+     - 9,463 (sign-off)
+   * - final-4e
+     - final-4's build carried on at 3168d55 from its routed database:
+       ECO swaps (2 flops LVT to RVT), fill, GDS, views, recorded full
+       sign-off run and own checks (54 min); not a clean rebuild
+     - 0 (worst slack +30.3, sign-off)
+     - 0
+     - +5.7 at FF (sign-off); SIGNOFF PASS
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 56,918 placed cells, 4,741 hold cells
+     - 9,463 (sign-off)
 
 Cell counts leave out the six macros, taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
---record`` (``make signoff SIGNOFF_FLAGS=--record``); its last rows come
-from run final-2 (``excerpts/signoff_final2.txt``), the ones before from final-1 (``excerpts/signoff_final1.txt``) and
-route-3 (``excerpts/signoff_route3.txt``). Route-1's recorded run is in
+--record`` (``make signoff SIGNOFF_FLAGS=--record``), which rewrites
+each figure's row; every row now holds run final-4e's value
+(``excerpts/signoff_final4.txt``). The earlier runs' verdicts are in
+``excerpts/signoff_final2.txt``, ``excerpts/signoff_final1.txt`` and
+``excerpts/signoff_route3.txt``. Route-1's recorded run is in
 ``excerpts/signoff_route1_recorded.txt``. Runs cts-2 and grt-1
 used six threads.
 

@@ -447,3 +447,107 @@ it cost more buffers than a flat margin for the same gain on final-2's
 links. The flow now repairs hold to 15 ps at the tree and at global
 route: 3.4 ps over the largest loss seen in final-2, for about 2,000 more
 hold buffers at the tree than 10 ps.
+
+Run final-4
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+e77bc85 (hold margin 15 ps), twelve threads pinned to twelve cores, build
+folder empty: 2 h 19 min from synthesis to sign-off's verdict. The tree
+stage added 4,489 hold buffers, as the trial on final-3's placement had
+(the stages repeat exactly at a fixed thread count). Global route read
+setup -9.7 ps on the ``rst_n`` bound to its synchronizer and hold
++15.0 ps, and added 214 hold buffers; detailed routing took 56 min at a
+peak of 28.2 GB and ended with 0 violations. The ECO stage, still in
+report mode, read setup +30.3 ps and hold -0.8 ps on extracted
+parasitics.
+
+Sign-off passed every item of every class but two: hold at FF in both
+modes, -0.8 ps on 2 of 30,018 endpoints. The worst is the same scan link
+as final-2's, ``u_record.u_data.g_group[1].stored[111]`` QN straight to
+``u_input.u_llr.g_group[6].stored[442]`` SI. Its capture clock passes
+three tree delay buffers and a leaf buffer and reaches the flop 38 ps
+after the launch clock at FF (247.6 against 209.1 ps); hold repair at
+the tree and at global route left it without a cell, so the estimates
+gave it at least 15 ps, and routed it has -0.8 ps. The other endpoint is
+``u_input.u_llr.g_group[11].stored[767]``'s link. Setup +30.3 ps at SS,
+hold +9.6 ps at SS and +4.9 ps at TT, port registers within 35.3 ps of
+the mean (limit 44.45), clock pin slew 37.6 ps at TT, worst signal slew
+282.1 ps at SS, IR drop 1.71% on VDD and 1.98% on VSS, 99.3 mW at TT,
+56,918 placed cells. The own checks were stopped after the four-state
+simulation (which passed) to restart from the routed database with the
+ECO below.
+
+ECO on final-4's routed database
+================================
+
+The ECO stage's threshold-voltage swaps had been set aside after the
+timer stopped on the first swap. That stop was the stage's own fault: it
+read the points of path ends from ``find_timing_paths`` after a slack
+query or a swap, and the timer frees path ends whenever it searches
+again (signal 11 in ``PathExpanded``). The stage now reads the output
+pins of every short path first and makes the swaps afterwards. Run
+standalone on a copy of final-4's routed database it made two swaps,
+``SDFHx1_ASAP7_75t_L`` to ``SDFHx1_ASAP7_75t_R`` on the launching flops
+of the two links, and read hold +5.7 ps with setup unchanged at
++30.3 ps; no wire changes, since the twins share their layout. Swaps are
+now the stage's default (commit 3168d55).
+
+Run final-4e
+============
+
+Final-4's build was then carried on at commit 3168d55 with
+``make signoff SIGNOFF_FLAGS=--record`` on the same twelve cores. Only
+the ECO stage's script had changed, so make rebuilt from the ECO stage
+on: the earlier stages' inputs were equal in content to final-4's, whose
+results it kept. The ECO made the same two swaps, fill, GDS, the views,
+the sign-off run and the own checks followed: 54 min from the restart to
+the end of the own checks. This run is not a clean rebuild; a
+``make signoff`` from a clean checkout of 3168d55 has not been run.
+
+Sign-off: **SIGNOFF PASS** (28 classes pass; frozen, antenna, rebuilt,
+levels, faults and record not applicable). Setup +30.3 ps at SS, hold
++5.7 ps at FF, +18.1 ps at SS and +20.6 ps at TT, port registers within
+35.3 ps of the mean at SS (limit 44.45), clock pin slew 37.6 ps at TT,
+worst signal slew 282.1 ps at SS, IR drop 1.71% on VDD and 1.98% on
+VSS, 99.3 mW at TT, 56,918 placed cells and 9,463 um2 of cell area.
+The tool's lines are in ``excerpts/signoff_final4.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - Final-2
+     - Final-4e
+   * - Setup / hold
+     - +28.1 / -1.6 ps (3 endpoints)
+     - +30.3 / +5.7 ps
+   * - Port registers from the mean, SS
+     - 42.5 ps
+     - 35.3 ps
+   * - Clock pin slew at TT; worst slew at SS
+     - 37.7 ps; 281.9 ps
+     - 37.6 ps; 282.1 ps
+   * - IR drop VDD / VSS; power at TT
+     - 1.69% / 1.99%; 98.9 mW
+     - 1.71% / 1.98%; 99.3 mW
+   * - Hold cells (SI / D / other); placed cells (census)
+     - 2,701 (951 / 393 / 1,357); 54,910
+     - 4,741 (1,741 / 735 / 2,265); 56,918
+   * - Tree buffers and inverters; logic; flops; gates
+     - 3,569
+     - 3,569; 33,199; 14,102; 238
+   * - Own clock check at SS: skew, port registers
+     - 89.0 ps, up to 42.5 ps (19 misses)
+     - 84.0 ps, up to 35.3 ps (9 misses)
+
+Own checks on final-4e: the four-state simulation, the scan shift
+simulation (16 chains of 868 or 869 flops and the ring chain of 208),
+the floorplan check and the threshold-voltage share (5.3% SLVT) pass.
+The clock check misses at SS: skew 84.0 ps against its 80 ps target,
+and 8 west port registers (``u_input.position`` and a hold flop) 30.9
+to 35.3 ps from the mean against the plan's 30. The view check ends
+VIEWS FAIL with the same 72 port groups as before (``doc/integration.rst``,
+section Check of the views). The hold margin of 15 ps costs 2,040 more
+hold cells than final-2; the design has 56,918 placed cells against the
+planned 50,000, 4,741 of them hold cells (8.3%).
