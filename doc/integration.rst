@@ -12,17 +12,21 @@ in every cycle are given in the Reuss-FEC interface specification. These
 notes cover what the top-level team needs beyond that to place, connect
 and time the block.
 
-Each figure names the run that gave it. Run final-2 is the full rebuild
-by ``make signoff`` from a clean checkout of commit 5ec48cb; run final-1
-and route-3 are the runs before it. The block is **not signed off**:
-final-2 misses hold at FF by 1.6 ps on 3 endpoints, and the misses that
-still stand are listed at the end and in ``signoff/pending``. Final-2's
-netlist is equal to the RTL, its 24 gate-level runs pass, and its IR drop
-is 1.69% on VDD and 1.99% on VSS with 98.9 mW at TT on the workload. The
-outline, pins, chains and power pins below are final-1's, which final-2
-keeps; the clock arrival, the port margins and the Liberty differences in
-the sections below are still route-3's or final-1's where they say so,
-and have not been renewed from final-2 in this document.
+Each figure names the run that gave it. Run final-4e gives the
+hand-off database: run final-4 built it by ``make signoff`` from a clean
+checkout of commit e77bc85 up to detailed routing, and final-4e carried
+that build on at commit 3168d55 through the post-route ECO (two flops
+swapped from LVT to RVT), GDS, the views and the sign-off run. Runs
+final-2, final-1 and route-3 came before. Sign-off's verdict on
+final-4e is SIGNOFF PASS at SS, TT and FF in both modes; the block's
+netlist is equal to the RTL, its 24 gate-level runs pass, and its IR
+drop is 1.71% on VDD and 1.98% on VSS with 99.3 mW at TT on the
+workload. A rebuild from a clean checkout of 3168d55 has not yet been
+run. The misses of the project's own checks that still stand are listed
+at the end and in ``signoff/pending``. The outline, pins, chains and
+power pins below were read from final-1, and the flow has placed them
+the same way since; the clock, port, power and view figures are
+final-4e's.
 
 Outline and pins
 ================
@@ -121,26 +125,28 @@ Clocks and port budgets
 Every budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin, and that arrival depends on the edge
 at the pin. With the BUFx2 driver that the constraints put on
-the pin it is 369 ps at SS and 207 ps at FF (recorded sign-off run on
-route-3). With an ideal edge at the pin, which is how the Liberty views
-count, it is 310 ps at SS and 185 ps at FF (``make check-views`` on
-route-3's views). For ``ring_clk`` the same figures are 165 and 91 ps
-with the driver, and 126 and 75 ps with an ideal edge. A slow edge at
+the pin it is 403.5 ps at SS and 227.4 ps at FF (sign-off run of
+final-4e). With an ideal edge at the pin, which is how the Liberty views
+count, it is 343.9 ps at SS and 205.3 ps at FF (``make check-views`` on
+final-4e's views). For ``ring_clk`` the same figures are 160.8 and
+89.0 ps with the driver, and 121.4 and 73.5 ps with an ideal edge. A slow edge at
 the clock pin therefore delays every register, so the top should drive
 ``clk`` with a strong buffer close to the pin.
 
 As an example, at SS with an ideal edge the DSP's data must reach
 ``west_llr`` no later than 320 ps after the mean register arrival, that
-is 630 ps after the edge at the ``clk`` pin. In the same terms
+is 664 ps after the edge at the ``clk`` pin. In the same terms
 ``east_data`` is valid 440 ps before the next mean arrival, and the
 channel and the KP4 decoder get those 440 ps.
 
 All inputs are constrained with a BUFx2_ASAP7_75t_R driver and all
 outputs with a 10 fF load. The uncertainty is 27 ps for setup and 8 ps
 for hold, and cells and nets take 5% early and late derates. The margin
-columns give the worst slack left inside each budget, from the flat
-timing of ``make check-views`` on route-3's netlist and parasitics
-(without drivers, ports counted from the mean arrival).
+columns give the worst slack left inside each budget in ``func``, from
+flat timing of final-4e's final database and SPEF at each corner, with
+the block's constraints, without drivers and with ports counted from the
+mean arrival (an OpenROAD session of its own that reads each port's
+worst slack; it is not one of the project's scripts).
 
 .. list-table::
    :header-rows: 1
@@ -155,38 +161,38 @@ timing of ``make check-views`` on route-3's netlist and parasitics
      - clk
      - input 320 / 0 ps
      - input 4 / 0 ns
-     - 223 / 54 ps
-     - 395 / 18 ps
+     - 123 / 39 ps
+     - 344 / 13 ps
    * - ``east_data``, ``east_flag``, ``east_valid``
      - clk
      - output 440 / 0 ps
      - output 4 / 0 ns
-     - 130 / 65 ps
-     - 264 / 27 ps
+     - 93 / 85 ps
+     - 249 / 40 ps
    * - ``scan_in``
      - clk
      - input 320 / 0 ps
      - input 4 / 0 ns
-     - 254 / 71 ps
-     - 410 / 28 ps
+     - 221 / 54 ps
+     - 386 / 6 ps
    * - ``scan_out``
      - clk
      - output 440 / 0 ps
      - output 4 / 0 ns
-     - 225 / 73 ps
-     - 313 / 32 ps
+     - 200 / 99 ps
+     - 310 / 47 ps
    * - ``ring_in_data``, ``ring_in_valid``, ``ring_scan_in``
      - ring_clk
      - input 4 / 0 ns
      - input 4 / 0 ns
-     - 5,656 / 49 ps
-     - 5,816 / 16 ps
+     - 5,635 / 55 ps
+     - 5,804 / 18 ps
    * - ``ring_out_data``, ``ring_out_valid``, ``ring_scan_out``
      - ring_clk
      - output 4 / 0 ns
      - output 4 / 0 ns
-     - 5,813 / 99 ps
-     - 5,893 / 48 ps
+     - 5,799 / 90 ps
+     - 5,884 / 43 ps
    * - ``rst_n``
      - none
      - at most 889 ps to its synchronizer, input delay of 320 ps
@@ -304,7 +310,7 @@ open.
    * - Chains
      - Ports
      - Clock
-     - Length (final-1)
+     - Length (final-1, final-4e)
    * - 0 to 15
      - ``scan_in[i]`` to ``scan_out[i]``
      - clk
@@ -322,17 +328,14 @@ the west half of a strip are taken from north to south and those in the
 east half from south to north, so a chain starts and ends near the north
 edge. Each chain starts at its ``scan_in`` pin, through hold delay cells
 or a buffer, at the SI pin of a scan flop of its own domain, and ends at
-the QN output of a scan flop, which also drives functional logic. In 14
-of the 17 chains that output reaches the pin through a port buffer of
-its own. In chains 10, 11 and 14 the pin hangs on a repair buffer that
-also feeds functional logic, so a load on ``scan_out[10]``,
-``scan_out[11]`` or ``scan_out[14]`` beyond the 10 fF of the budget also
-slows that logic. For example ``scan_out[14]`` shares its buffer with the
-functional fanout of the east port flop of ``east_data[6]``. No chain
+the QN output of a scan flop, which also drives functional logic. In
+final-4e every output pin, each ``scan_out`` and ``ring_scan_out``
+included, hangs on a net that holds only its own driver, so a load on a
+scan output slows no functional logic. No chain
 ends on the first stage of a synchronizer, which is always followed by
 its own second stage, and the ring chain ends on a register of the
-counter snapshot. Chain lengths and ends were read from the final
-database of final-1.
+counter snapshot. Chain lengths were read from the final database of
+final-1 and are the same in final-4e (scan shift simulation).
 The kit's scan flop (SDFH) has only an inverted output, so each flop
 inverts. A chain of odd length returns its input inverted, so chain 2
 shows a pattern inverted after 869 shifts and chain 0 shows it as sent
@@ -342,29 +345,29 @@ Power
 =====
 
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a
-pitch of 21.6 um for each net and running the full height. In final-1
-VDD has 10 straps, whose left edges run from x = 9.28 um to
+pitch of 21.6 um for each net and running the full height. In final-1,
+whose grid the later runs keep, VDD has 10 straps, whose left edges run from x = 9.28 um to
 x = 203.68 um, and VSS has 11, from x = 5.68 um to x = 221.68 um. The M8 straps below them run the full width and are pins
 as well (7 per net, VDD from y = 4.7 um and VSS from y = 2.5 um). The top
 connects to the M9 straps.
 
-On the bench's workload at TT the block draws 99.5 mW, which is 142 mA
-on each rail at 0.7 V. Of that, 37.7 mW is in the six SRAMs (recorded
-sign-off run on route-3). Each SRAM was taken at 6.3 mW (3.3 mW from its Liberty view plus 3 mW), against
+On the bench's workload at TT the block draws 99.3 mW, which is 142 mA
+on each rail at 0.7 V. Of that, 37.9 mW is in the six SRAMs (sign-off
+run of final-4e). Each SRAM was taken at 6.3 mW (3.3 mW from its Liberty view plus 3 mW), against
 the specification's 3 mW, so the SRAM share of power and IR drop is an
 estimate.
 
 Static IR drop inside the block, fed at every M9 pin shape with ideal
-supplies, is 2.23% on VDD (15.6 mV) and 2.97% on VSS (20.8 mV) at
-0.7 V. The block therefore takes almost the whole 3% of each rail by
-itself. The top's own drop to the block's M9 pins adds to it, so the
-top must plan its share of the chip's IR budget with that in mind.
+supplies, is 1.71% on VDD (12.0 mV) and 1.98% on VSS (13.9 mV) at
+0.7 V (sign-off run of final-4e). The top's own drop to the block's M9
+pins adds to it, so the top has about 1% of each rail left for its share
+of the chip's IR budget.
 
 Views
 =====
 
 ``make handoff`` writes the views from the final database, and the set
-now in use comes from final-1.
+now in use comes from final-4e.
 
 .. list-table::
    :header-rows: 1
@@ -437,10 +440,12 @@ every port in ``func`` and at the scan ports in ``shift``. The reset
 ports are not compared because their bounds ignore clock latency, which
 a Liberty arc cannot express, and ``scan_en`` is held constant.
 
-The check ends with VIEWS PASS or VIEWS FAIL. On route-3's views it
-failed. The abstract passed, the GDS failed on its bounding box, and the
-timing differences below stood. On final-1's views the GDS step passes,
-with a bounding box of exactly the abstract's 226.800 by 152.010 um.
+The check ends with VIEWS PASS or VIEWS FAIL. On final-4e's views it
+fails: the abstract and the GDS steps pass (the GDS's bounding box is
+exactly the abstract's 226.800 by 152.010 um), and the timing
+differences below stand, beyond the 5 ps bound in 72 port groups. On
+route-3's views the GDS had failed on its bounding box. The figures are
+the largest difference in each group, in either mode.
 A positive figure means that the Liberty view shows more slack than flat
 timing, which is optimistic.
 
@@ -451,20 +456,20 @@ timing, which is optimistic.
      - Setup, SS / FF
      - Hold, SS / FF
    * - ``west_llr``, ``west_valid``, ``west_hold``
-     - +29.1 / +15.6 ps
-     - +29.5 / +15.8 ps
+     - +36.3 / +20.0 ps
+     - +31.1 / +17.0 ps
    * - ``scan_in``, ``ring_scan_in``, ``ring_in_*``
-     - +26.9 / +14.6 ps
-     - +27.1 / +14.7 ps
+     - +28.6 / +15.9 ps
+     - +28.8 / +16.2 ps
    * - ``east_data``, ``east_flag``
-     - -29.2 / -13.3 ps
-     - +53.3 / +26.1 ps
+     - -29.4 / -13.4 ps
+     - +56.8 / +28.5 ps
    * - ``east_valid``
-     - -27.5 / -12.6 ps
-     - +119.1 / +71.1 ps
+     - -28.5 / -13.1 ps
+     - +137.6 / +77.8 ps
    * - ``scan_out``, ``ring_scan_out``, ``ring_out_*``
-     - -57.6 / -26.6 ps
-     - +68.2 / +32.2 ps
+     - -29.5 / -13.4 ps
+     - +48.2 / +23.2 ps
 
 Timing route-3's netlist again with the derates taken out showed two
 of the causes. The input checks in the Liberty views are the block's
@@ -499,30 +504,28 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Figure (route-3)
+     - Figure (final-4e)
      - What it means for the top
-   * - Clock pin slew at TT
-     - up to 167 ps on 49 of 14,102 clock pins, limit 60 ps
-     - none at the ports; the pins are leaves of the LLR buffer's
-       staging groups
-   * - Signal slew and port buffers
-     - 10 pins up to 339 ps at SS, limit 320 ps; 15 scan outputs
-       without a port buffer
-     - keep the load on every ``scan_out`` and ``ring_scan_out`` within
-       the 10 fF of the budget
    * - Liberty views against flat timing
-     - up to 29.5 ps optimistic on the inputs and 119.1 ps on hold at
+     - up to 36.3 ps optimistic on the inputs and 137.6 ps on hold at
        the outputs, see above
      - time the block flat, or keep the margins above
+   * - Own clock check
+     - skew 84.0 ps at SS against the 80 ps target; 8 west port
+       registers up to 35.3 ps from the mean against the plan's 30 ps
+       (sign-off's 44.45 ps passes)
+     - the west input margins above already count these registers
    * - GDS layer 31/0
      - final-1: the bounding box matches the abstract, and layer 31/0
-       lies inside the core (x = 49.516 to 177.266 um)
+       lies inside the core (x = 49.516 to 177.266 um); not read again
+       on final-4e's GDS
      - the flow's placement blockages around the macro rows stand in
        the GDS on layer 31/0, which is no layer of the kit; strip that
        layer before merging
    * - SRAM power and timing
      - 6.3 mW a macro in power and IR drop; typical-only timing
      - internal figures through the SRAMs are estimates
-   * - Full rebuild
-     - ``make signoff`` has not yet run end to end from a clean checkout
-     - the route-3 database was carried from its global route by hand
+   * - Clean rebuild
+     - final-4e was carried on from final-4's routed database; a
+       ``make signoff`` from a clean checkout of 3168d55 has not run
+     - the views carry no release tag until it has

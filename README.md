@@ -11,7 +11,7 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 
 ![Routed layout](runs/route.png)
 
-The routed block (run final-2), cells coloured by unit: the codeword-0
+The routed block (run final-4e), cells coloured by unit: the codeword-0
 macros stand in the north row and the codeword-1 macros in the south
 row, with the input stage and pass 1 to the west, the syndrome unit,
 record and update in the corridor between the rows, and pass 2 and the
@@ -19,50 +19,54 @@ east port flops to the east.
 
 ## Targets and results
 
-Figures come from run final-2: `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 5ec48cb with an empty build folder, on eight
-threads, in one go from synthesis to the own checks (`runs/closure.rst`,
-`runs/excerpts/signoff_final2.txt`, `runs/signoff.csv`). The flow took
-4 h 17 min to the end of the sign-off run and the own checks, detailed
-routing 1 h 57 min of it at a peak of 26.8 GB. Later commits change only
-documents, the pending list, run records and the layout picture. The SRAM
-has a typical-only timing view, so paths through it, and the SRAM share of
-power and IR drop, are estimates.
+Figures come from run final-4e, at commit 3168d55. Run final-4 was
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+e77bc85 with an empty build folder, on twelve threads, from synthesis to
+the full sign-off run (2 h 19 min; detailed routing 56 min at a peak of
+28.2 GB). It missed hold at FF by 0.8 ps on two scan and port links.
+Run final-4e carried that build on at commit 3168d55, where the ECO
+stage swaps threshold voltages: make rebuilt from the ECO stage on
+(two flops swapped from LVT to RVT, no wire changed), then fill, GDS,
+the hand-off views, the recorded sign-off run and the own checks
+(`runs/closure.rst`, `runs/excerpts/signoff_final4.txt`,
+`runs/signoff.csv`). Final-4e is therefore not a rebuild from a clean
+checkout: the earlier stages are final-4's, whose inputs are equal in
+content at both commits. Later commits change only documents, run
+records and the layout picture. The SRAM has a typical-only timing view,
+so paths through it, and the SRAM share of power and IR drop, are
+estimates.
 
-| Target | Specification | Measured (final-2) | Status |
+| Target | Specification | Measured (final-4e) | Status |
 |---|---|---|---|
 | Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`, RTL) | met |
 | Latency | fixed, at most 100 enabled cycles | 85 for every beat | met |
 | Bit-exact against the model | every east output in every cycle | 24 of 24 gate-level runs pass on the final netlist | met |
-| Equivalence | final netlist equal to synthesis and RTL | equal (items pass; the class reads FAIL only for final-1's stale pending row) | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; both mutant bars pass, survivors 8, 90 and 105 argued in the review table | met |
-| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +28.1 ps | met |
-| Hold | 8 ps uncertainty, SS and FF | -1.6 ps at FF on 3 of 30,018 endpoints (+5.5 ps at SS) | missed |
+| Equivalence | final netlist equal to synthesis and RTL | equal | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 96.7% and 90% of mutants, survivors 8, 90 and 105 argued in the review table | met |
+| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +30.3 ps | met |
+| Hold | 8 ps uncertainty, SS and FF | +5.7 ps at FF, +18.1 ps at SS | met |
 | Utilization, outline | 52% to start, 2:3, die 34,476 um2 | 52.0% at the floorplan; die 226.800 x 152.010 um | met |
-| Cells | about 50,000 placed | 54,910 placed cells, 2,701 of them hold cells (route-3: 58,962 and 7,047) | over plan by the hold cells |
-| Clock slew | 60 ps at TT | worst 37.7 ps (sign-off) | met |
-| Port registers | within 44.45 ps of the mean (sign-off) | up to 42.5 ps at SS, 0 of 1,080 over | met |
-| Skew | 80 ps (own clock check) | 89.0 ps at SS | missed (own check) |
-| Slew, port buffers | Liberty's limits; a buffer at each port | worst 281.9 ps at SS (limit 320); every output buffered | met |
-| Routing, DRC, LVS | no violation; connectivity clean | router and DRC items pass, LVS items pass | met |
-| IR drop, power | 3% a rail | VDD 1.69%, VSS 1.99%; 98.9 mW at TT on the workload | met |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF FAIL | not signed off |
+| Cells | about 50,000 placed | 56,918 placed cells, 4,741 of them hold cells (final-2: 54,910 and 2,701) | over plan by the hold cells |
+| Clock slew | 60 ps at TT | worst 37.6 ps (sign-off) | met |
+| Port registers | within 44.45 ps of the mean (sign-off) | up to 35.3 ps at SS, 0 of 1,080 over | met |
+| Skew | 80 ps (own clock check) | 84.0 ps at SS | missed (own check) |
+| Slew, port buffers | Liberty's limits; a buffer at each port | worst 282.1 ps at SS (limit 320); every output buffered | met |
+| Routing, DRC, LVS | no violation; connectivity clean | router, DRC and LVS items pass | met |
+| IR drop, power | 3% a rail | VDD 1.71%, VSS 1.98%; 99.3 mW at TT on the workload | met |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS (final-4e) | passed |
 
-The design is **not signed off**. Sign-off's verdict on final-2 is
-SIGNOFF FAIL with one real miss: hold at FF, -1.6 ps on 3 endpoints in
-both modes (two scan and port links whose routed hold came out below the
-flow's 10 ps margin). Every other item of every class passes. Ten classes
-(gatesim, equiv, rtl, routing, power, ir, drc, lvs, clocks, electrical)
-still read FAIL in that run because the run's commit carried final-1's
-pending rows for them, and sign-off fails a pending row under which
-nothing fails; those rows are now removed, and `signoff/pending` holds
-only the hold miss. No sign-off run has yet been made with the trimmed
-list. Of the own checks on final-2, the four-state simulation, the scan
-shift simulation and the floorplan check pass; the clock check misses at
-SS (skew 89.0 ps against 80, port registers up to 42.5 ps against the
-planned 30, 19 misses), and the view check ends VIEWS FAIL (the Liberty
-views' single clock-to-output arc and their input checks without the 5% derate,
-`doc/integration.rst`).
+Sign-off's verdict on final-4e is **SIGNOFF PASS**: every item of every
+class passes at SS, TT and FF in both modes, with the targets and the
+locked limits unchanged. Still open: a `make signoff` from a clean
+checkout of 3168d55 that repeats these figures in one go, and with it
+the release run and the tag; until then the block is signed off on
+final-4e's database only. Of the own checks on final-4e, the four-state
+simulation, the scan shift simulation, the floorplan check and the
+threshold-voltage share pass. The clock check misses at SS (skew 84.0 ps
+against its 80 ps target, 8 west port registers 30.9 to 35.3 ps from the
+mean against the planned 30), and the view check ends VIEWS FAIL (the
+Liberty views' single clock-to-output arc and their input checks without
+the 5% derate, `doc/integration.rst`). Both stand in `signoff/pending`.
 
 ## RTL freeze
 
