@@ -108,7 +108,7 @@ apply.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus check, the flow through global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the placed database, and the scan shift simulation of the stitched netlist |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages into `build/reuss_fec`; `route` ends with the post-route ECO stage (`flow/route_eco.tcl`), and `finish` writes the final database, netlist, SPEF and GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages into `build/reuss_fec`; `route` ends with the post-route ECO stage (`flow/route_eco.tcl`), which times the routed database on extracted parasitics and mends misses by threshold-voltage swaps that leave every wire in place (`ECO_MODE=report` only reports; `ECO_MODE=cells` also adds and resizes cells and reroutes, not yet seen through), and `finish` writes the final database, netlist, SPEF and GDS |
 | `make handoff` | hand-off views in `build/reuss_fec/handoff`: GDS, abstract LEF, netlist, SPEF, Liberty for SS and FF (each written in a session with one corner loaded; the block's 5% derate is set there, and the writer keeps it in the delay arcs only, not in the input checks), and stand-alone SDC for both modes |
 | `make check-views` | the hand-off views as the top reads them: LEF outline, pins and obstructions, GDS top cell and size, and each port's Liberty timing against flat timing of the netlist and SPEF within 5 ps at SS and FF |
 | `make signoff` | the whole flow to GDS with the ECO stage, the hand-off views, the full sign-off run, then the own checks (four-state simulation, scan shift simulation, SLVT share, clock skew and port registers, floorplan, instance census, views) on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
