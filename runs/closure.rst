@@ -551,3 +551,9 @@ VIEWS FAIL with the same 72 port groups as before (``doc/integration.rst``,
 section Check of the views). The hold margin of 15 ps costs 2,040 more
 hold cells than final-2; the design has 56,918 placed cells against the
 planned 50,000, 4,741 of them hold cells (8.3%).
+
+The release run, ``signoff run signoff/reuss_fec.toml --release`` on
+final-4e's database with six threads, gave SIGNOFF PASS in 35 min
+(29 classes, its record check included; verdict lines in
+``excerpts/signoff_final4.txt``). No tag was set, since final-4e is not
+a rebuild from a clean checkout of its commit.

@@ -57,7 +57,8 @@ estimates.
 
 Sign-off's verdict on final-4e is **SIGNOFF PASS**: every item of every
 class passes at SS, TT and FF in both modes, with the targets and the
-locked limits unchanged. Still open: a `make signoff` from a clean
+locked limits unchanged. The release run (`signoff run signoff/reuss_fec.toml --release`)
+on the same database also gave SIGNOFF PASS (`doc/release_notes.rst`). Still open: a `make signoff` from a clean
 checkout of 3168d55 that repeats these figures in one go, and with it
 the release run and the tag; until then the block is signed off on
 final-4e's database only. Of the own checks on final-4e, the four-state
