@@ -32,7 +32,7 @@ the hand-off views, the recorded sign-off run and the own checks
 `runs/signoff.csv`). Final-4e is therefore not a rebuild from a clean
 checkout: the earlier stages are final-4's, whose inputs are equal in
 content at both commits. Later commits change only documents, run
-records and the layout picture. The SRAM has a typical-only timing view,
+records, the pending list and the layout picture. The SRAM has a typical-only timing view,
 so paths through it, and the SRAM share of power and IR drop, are
 estimates.
 
@@ -58,9 +58,9 @@ estimates.
 Sign-off's verdict on final-4e is **SIGNOFF PASS**: every item of every
 class passes at SS, TT and FF in both modes, with the targets and the
 locked limits unchanged. The release run (`signoff run signoff/reuss_fec.toml --release`)
-on the same database also gave SIGNOFF PASS (`doc/release_notes.rst`). Still open: a `make signoff` from a clean
-checkout of 3168d55 that repeats these figures in one go, and with it
-the release run and the tag; until then the block is signed off on
+on the same database also gave SIGNOFF PASS (`doc/release_notes.rst`).
+Still open: a `make signoff` from a clean checkout of 3168d55 that
+repeats these figures in one go, and with it the v1.0 tag; until then the block is signed off on
 final-4e's database only. Of the own checks on final-4e, the four-state
 simulation, the scan shift simulation, the floorplan check and the
 threshold-voltage share pass. The clock check misses at SS (skew 84.0 ps
