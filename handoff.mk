@@ -25,7 +25,9 @@ HANDOFF_VIEWS = \
 	$(HANDOFF)/reuss_fec_ss.spef \
 	$(HANDOFF)/reuss_fec_ff.spef \
 	$(HANDOFF)/reuss_fec_ss.lib \
+	$(HANDOFF)/reuss_fec_ss_early.lib \
 	$(HANDOFF)/reuss_fec_ff.lib \
+	$(HANDOFF)/reuss_fec_ff_early.lib \
 	$(HANDOFF)/reuss_fec_func.sdc \
 	$(HANDOFF)/reuss_fec_shift.sdc
 
@@ -64,15 +66,21 @@ $(HANDOFF)/reuss_fec_ff.spef: $(HANDOFF)/reuss_fec_ss.spef
 # Timing models
 # The views take the constraints as sign-off reads them, so scan_en is held
 # low in the functional mode.
-$(HANDOFF)/reuss_fec_ss.lib: $(HANDOFF)/reuss_fec_ss.spef $(HANDOFF_INPUTS) constraints/func.sdc | sources
+# Each corner gives a late view and an early one, for the top's
+# read_liberty -max and -min, written together in one session.
+$(HANDOFF)/reuss_fec_ss.lib $(HANDOFF)/reuss_fec_ss_early.lib &: $(HANDOFF)/reuss_fec_ss.spef $(HANDOFF_INPUTS) constraints/func.sdc | sources
 	$(WRITE_VIEW) RUN_LOG_NAME_STEM=handoff_timing_ss HANDOFF_VIEW=timing SIGNOFF_MODE=func \
-		HANDOFF_CORNER=slow HANDOFF_SPEF=$< HANDOFF_FILE=$@.partial
-	mv $@.partial $@
+		HANDOFF_CORNER=slow HANDOFF_SPEF=$< HANDOFF_FILE=$(HANDOFF)/reuss_fec_ss.lib.partial \
+		HANDOFF_EARLY_FILE=$(HANDOFF)/reuss_fec_ss_early.lib.partial
+	mv $(HANDOFF)/reuss_fec_ss.lib.partial $(HANDOFF)/reuss_fec_ss.lib
+	mv $(HANDOFF)/reuss_fec_ss_early.lib.partial $(HANDOFF)/reuss_fec_ss_early.lib
 
-$(HANDOFF)/reuss_fec_ff.lib: $(HANDOFF)/reuss_fec_ff.spef $(HANDOFF_INPUTS) constraints/func.sdc | sources
+$(HANDOFF)/reuss_fec_ff.lib $(HANDOFF)/reuss_fec_ff_early.lib &: $(HANDOFF)/reuss_fec_ff.spef $(HANDOFF_INPUTS) constraints/func.sdc | sources
 	$(WRITE_VIEW) RUN_LOG_NAME_STEM=handoff_timing_ff HANDOFF_VIEW=timing SIGNOFF_MODE=func \
-		HANDOFF_CORNER=fast HANDOFF_SPEF=$< HANDOFF_FILE=$@.partial
-	mv $@.partial $@
+		HANDOFF_CORNER=fast HANDOFF_SPEF=$< HANDOFF_FILE=$(HANDOFF)/reuss_fec_ff.lib.partial \
+		HANDOFF_EARLY_FILE=$(HANDOFF)/reuss_fec_ff_early.lib.partial
+	mv $(HANDOFF)/reuss_fec_ff.lib.partial $(HANDOFF)/reuss_fec_ff.lib
+	mv $(HANDOFF)/reuss_fec_ff_early.lib.partial $(HANDOFF)/reuss_fec_ff_early.lib
 
 # Constraints
 # Port delays count from the register clock pin nearest the mean arrival at
@@ -113,7 +121,8 @@ check-views: sources
 	@mkdir -p $(VIEWS_CHECKS)
 	@failed=0; \
 	for view in reuss_fec.gds reuss_fec.lef reuss_fec.v reuss_fec_ss.spef reuss_fec_ff.spef \
-		reuss_fec_ss.lib reuss_fec_ff.lib reuss_fec_func.sdc reuss_fec_shift.sdc; do \
+		reuss_fec_ss.lib reuss_fec_ss_early.lib reuss_fec_ff.lib reuss_fec_ff_early.lib \
+		reuss_fec_func.sdc reuss_fec_shift.sdc; do \
 		test -s $(VIEWS)/$$view || { echo "FAIL $(VIEWS)/$$view is missing"; failed=1; }; \
 	done; \
 	$(CHECK_VIEW) RUN_LOG_NAME_STEM=check_views_layout VIEWS_STEP=layout || failed=1; \

@@ -338,14 +338,18 @@ switch $::env(VIEWS_STEP) {
         } else {
             read_lef $views/reuss_fec.lef
             set library_file $views/reuss_fec_[dict get {slow ss fast ff} $corner].lib
-            read_liberty $library_file
+            set early_file $views/reuss_fec_[dict get {slow ss fast ff} $corner]_early.lib
+            read_liberty -max $library_file
+            read_liberty -min $early_file
 
             # Operating point against the corner's kit libraries
-            lassign [operating_point $library_file] voltage temperature
             lassign [operating_point [lindex $::env([string toupper $corner]_LIB_FILES) 0]] kit_voltage kit_temperature
-            puts "Liberty view $library_file: $voltage V, $temperature C"
-            if {$voltage != $kit_voltage || $temperature != $kit_temperature} {
-                fail "the $corner Liberty view is at $voltage V and $temperature C, the kit's $corner corner at $kit_voltage V and $kit_temperature C"
+            foreach file [list $library_file $early_file] {
+                lassign [operating_point $file] voltage temperature
+                puts "Liberty view $file: $voltage V, $temperature C"
+                if {$voltage != $kit_voltage || $temperature != $kit_temperature} {
+                    fail "the $corner Liberty view $file is at $voltage V and $temperature C, the kit's $corner corner at $kit_voltage V and $kit_temperature C"
+                }
             }
 
             # Liberty pins against the abstract
@@ -426,6 +430,17 @@ switch $::env(VIEWS_STEP) {
         set ::clock_tree_built 0
         read_sdc $::env(VIEWS_SDC)
         set_propagated_clock [all_clocks]
+
+        # On-chip variation
+        # The constraints derate every cell and net by 5%, as sign-off does.
+        # The Liberty views were written with that derate, so the top must
+        # not derate the block's arcs again.
+        if {$side eq "model"} {
+            foreach type {cell_delay cell_check} {
+                set_timing_derate -$type -early 1.0 [get_lib_cells */reuss_fec]
+                set_timing_derate -$type -late 1.0 [get_lib_cells */reuss_fec]
+            }
+        }
 
         # OpenSTA passes no rising edge through a clock gate whose test
         # enable is held at 1, which leaves every gated chain flop unclocked
