@@ -3,9 +3,10 @@ Reuss-FEC runs
 ==============
 
 One row for each flow run that decided something. Slack and area are at
-the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF with
-8 ps. Runs use eight threads, except final-3, final-4 and final-4e, which use twelve. Records of the runs are the ``.rst`` files
-beside this one.
+the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF
+with 8 ps. Runs use eight threads, except final-3, final-4 and final-4e,
+which use twelve, and cts-9 and cts-10, which use three. Records of the
+runs are the ``.rst`` files beside this one.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +156,20 @@ beside this one.
      - not routed
      - 2,505 / 3,514 / 4,489 hold buffers at 10 / 13 / 15 ps; 4,275
        and 5,652 with the derated clock network
+     - not recorded
+   * - cts-9, cts-10
+     - final-4's placement, the tree stage alone, three threads, with
+       the long-leaf buffers of overloaded nets sent back a level
+       (cts-9) or moved to copies of their driver (cts-10); neither
+       adopted (``closure.rst``, section Clock skew after final-4e;
+       ``excerpts/skew_trials.txt``)
+     - -12.1 / -11.3 (placement estimate; final-4 +3.1)
+     - not recorded
+     - +15.0 (placement estimate)
+     - not routed
+     - not routed
+     - 4,468 / 4,478 hold buffers (final-4 4,489); own clock check
+       skew 96.2 / 69.2 ps on the estimate (final-4 67.1)
      - not recorded
    * - final-4
      - ``make signoff`` from a clean checkout of e77bc85 (hold margin

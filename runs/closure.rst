@@ -557,3 +557,44 @@ final-4e's database with six threads, gave SIGNOFF PASS in 35 min
 (29 classes, its record check included; verdict lines in
 ``excerpts/signoff_final4.txt``). No tag was set, since final-4e is not
 a rebuild from a clean checkout of its commit.
+
+Clock skew after final-4e
+=========================
+
+The own clock check reads 84.0 ps of skew at SS on final-4e against the
+specification's 80 ps. A probe of the routed database (figures in
+``excerpts/skew_trials.txt``) puts both ends in one group: the 64
+registers of ``u_llr_buffer.u_staged.g_group[11]`` clock from 374.9 to
+458.8 ps, and the other 13,830 registers of ``clk`` span 64.3 ps. The
+group's late registers sit behind long-leaf buffers that the tree stage
+feeds from their driver's input, so that they keep their level of the
+tree. Each such buffer stands near its far group of flops, and twelve of
+them hang on one net, ``clknet_1_0_0`` of the group's gated clock, which
+then spans the macro row: 186.6 ps of slew at SS routed, 108.3 ps on the
+placement estimate. The late registers come about 80 ps after the
+group's driver; the early ones sit on an ordinary leaf of the same
+driver.
+
+Two fixes were tried on final-4's placement, running the tree stage
+alone with three threads and judging it by the own clock check on the
+placement estimate (the trial patches are in ``trials/``):
+
+* cts-9: while such a net's slew exceeded 60 ps, its farthest promoted
+  buffer went back to its own driver's output. That puts the buffer one
+  level deeper: skew 96.2 ps against 67.1 ps for final-4 on the same
+  estimate, setup -12.1 ps against +3.1 ps, and the reset synchronizer,
+  a port register, 44.8 ps after the mean.
+* cts-10: while the slew exceeded 60 ps, the farthest promoted buffers
+  moved to a copy of the net's driver, fed from the driver's input and
+  placed among them, which keeps every level. The nets' slew fell to 52
+  to 69 ps, but skew read 69.2 ps against 67.1, setup -11.3 ps against
+  +3.1, and the west port registers up to 35.9 ps from the mean against
+  32.9. The long wire only moved up a level, onto the copies' input net.
+
+Neither was better on the estimate, so neither went into the flow, and
+skew stays an open item with final-4e's 84.0 ps (the routed group spans
+84 ps where the estimate gives 41 ps, so a fix has to be judged after
+global routing at least). The way that the probe points to is to keep
+the staging group's far flops off a shared long net altogether, for
+example with a leaf tree of their own below the gate, built by the tree
+builder rather than by promotion.
