@@ -366,7 +366,9 @@ switch $::env(VIEWS_STEP) {
                     lappend lef_pins [$terminal getName]
                 }
             }
-            set library_cell [get_lib_cells -quiet */reuss_fec]
+            # Both views hold the cell; its pins are read from the late one.
+            set late_library reuss_fec_[dict get {slow ss fast ff} $corner]
+            set library_cell [get_lib_cells -quiet $late_library/reuss_fec]
             if {[llength $library_cell] != 1} {
                 error "the Liberty view has no single cell reuss_fec"
             }
@@ -376,7 +378,7 @@ switch $::env(VIEWS_STEP) {
             set declarations {}
             set connections {}
             set library_pins {}
-            foreach port [get_lib_pins */reuss_fec/*] {
+            foreach port [get_lib_pins $late_library/reuss_fec/*] {
                 set name [get_name $port]
                 if {[$port is_bus_bit] || $name in $supplies} continue
                 set range ""
