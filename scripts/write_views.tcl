@@ -135,9 +135,25 @@ proc port_timing {port load delay} {
     return $result
 }
 
+# The loads of a table with the geometric mean of each neighbouring pair
+# added. The writer's tables double the load at each step, and between
+# 5.76 and 11.52 fF their linear reading missed flat timing at the block's
+# 10 fF by up to 5.7 ps (scan_out[9] at FF, trial on final-4e's database).
+proc dense_loads {loads} {
+    set dense {}
+    foreach load $loads next [lrange $loads 1 end] {
+        lappend dense $load
+        if {$next ne ""} {
+            lappend dense [format %.5f [expr {sqrt($load * $next)}]]
+        }
+    }
+    return $dense
+}
+
 # The Liberty view in_file written to out_file as library_name, with each
 # output's clock-to-output and transition tables taken from its latest
-# (max) or earliest (min) paths at each load of the table
+# (max) or earliest (min) paths at each load of the table, with the loads
+# made denser by dense_loads
 proc rewrite_output_arcs {in_file out_file library_name delay} {
     set lines [read_lines $in_file]
 
@@ -147,7 +163,7 @@ proc rewrite_output_arcs {in_file out_file library_name delay} {
     foreach line $lines {
         if {[regexp {^\s*lu_table_template\((\S+)\)} $line -> template]} {
         } elseif {$template ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> values]} {
-            dict set templates $template [split [string map {" " ""} $values] ,]
+            dict set templates $template [dense_loads [split [string map {" " ""} $values] ,]]
             set template ""
         }
     }
@@ -159,9 +175,14 @@ proc rewrite_output_arcs {in_file out_file library_name delay} {
     set loads {}
     set rewritten 0
     set cache [dict create]
+    set defined ""
     foreach line $lines {
         if {[regexp {^library \((\S+)\) \{$} $line]} {
             set line "library ($library_name) \{"
+        } elseif {[regexp {^\s*lu_table_template\((\S+)\)} $line -> defined]} {
+        } elseif {$defined ne "" && [regexp {^(\s*)index_1\("([^"]*)"\)(.*)$} $line -> indent values tail]} {
+            set line "${indent}index_1(\"[join [dict get $templates $defined] ,]\")$tail"
+            set defined ""
         } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set output 0
             set arcs 0
@@ -178,11 +199,14 @@ proc rewrite_output_arcs {in_file out_file library_name delay} {
                 error "$in_file: $pin uses table $template, which has no loads"
             }
             set loads [dict get $templates $template]
-        } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> values]} {
-            set loads [split [string map {" " ""} $values] ,]
+            set indexed 0
+        } elseif {$table ne "" && [regexp {^(\s*)index_1\("([^"]*)"\)(.*)$} $line -> indent values tail]} {
+            set loads [dense_loads [split [string map {" " ""} $values] ,]]
+            set line "${indent}index_1(\"[join $loads ,]\")$tail"
+            set indexed 1
         } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]*)"\)(.*)$} $line -> indent values tail]} {
-            if {[llength [split $values ,]] != [llength $loads]} {
-                error "$in_file: $pin $table has [llength [split $values ,]] values for [llength $loads] loads"
+            if {!$indexed} {
+                error "$in_file: $pin $table has no index of its own"
             }
             set port [get_ports $pin]
             if {[llength $port] != 1} {
