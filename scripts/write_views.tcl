@@ -119,7 +119,7 @@ proc rewrite_input_checks {file} {
 # (max) or the earliest (min), with the port loaded by load. Arrivals count
 # from the clock edge at its port, as the Liberty arcs do.
 proc port_timing {port load delay} {
-    set_load $load $port
+    set_load [expr {max(0.0, $load)}] $port
     set pin [sta::get_port_pin $port]
     set result {}
     foreach edge {rise fall} {
@@ -188,6 +188,8 @@ proc rewrite_output_arcs {in_file out_file library_name delay} {
             set arcs 0
         } elseif {$pin ne "" && [regexp {^\s*direction : output;} $line]} {
             set output 1
+            set pin_capacitance ""
+        } elseif {$output && [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> pin_capacitance]} {
         } elseif {$output && [regexp {^\s*related_pin\s*:} $line]} {
             # Arrivals are taken from the port's paths of any clock, so an
             # output may have one arc only.
@@ -212,11 +214,20 @@ proc rewrite_output_arcs {in_file out_file library_name delay} {
             if {[llength $port] != 1} {
                 error "$in_file: pin $pin is not a port of the design"
             }
+            # The writer gives an output pin the capacitance of the block's
+            # own wire to it and indexes the tables by the whole net's
+            # capacitance, so the port is loaded with the rest. The first
+            # trial loaded it with the whole index, and the top, which adds
+            # the pin's capacitance, then read east_data[232] at 15.6 fF for
+            # 10 fF.
+            if {$pin_capacitance eq ""} {
+                error "$in_file: output $pin has no capacitance ahead of its tables"
+            }
             set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
             set new {}
             foreach load $loads {
                 if {![dict exists $cache $pin $load]} {
-                    dict set cache $pin $load [port_timing $port $load $delay]
+                    dict set cache $pin $load [port_timing $port [expr {$load - $pin_capacitance}] $delay]
                 }
                 lassign [dict get $cache $pin $load $edge] arrival slew
                 lappend new [format %.5f [expr {[string match cell_* $table] ? $arrival : $slew}]]
