@@ -142,10 +142,14 @@ route: sources
 finish: sources
 	$(ORFS) finish
 
+# Both corners run even after a miss at the first, and the target fails if
+# either missed.
 clock-skew: sources
-	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_slow \
-		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=slow
-	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_fast \
-		CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=fast
+	@failed=0; \
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_$$corner \
+			CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 include handoff.mk
