@@ -393,16 +393,33 @@ now in use comes from final-4e.
      - the kit has one set of RC rules, so both files are the same
      -
    * - ``reuss_fec_ss.lib``, ``reuss_fec_ff.lib``
-     - timing model of the ports, one corner per file, written in a
-       session with that corner alone
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), ``func``
-     - driving cells; a minimum clock-to-output; the OCV of the input
-       checks; the reset ports' bounds; any ``scan_en`` arc
+     - late timing model of the ports, one corner per file, written in a
+       session with that corner alone; input setup and hold and the
+       output arcs are taken from the block's paths with its 5% derate
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), ``func``; for
+       ``read_liberty -max``
+     - driving cells; the clock uncertainty; the slew dependence of the
+       input checks (scalar); the reset ports' bounds (the writer's
+       arcs, not compared); any ``scan_en`` arc
+   * - ``reuss_fec_ss_early.lib``, ``reuss_fec_ff_early.lib``
+     - early timing model: the same cell, with the output arcs from the
+       earliest paths
+     - as above; for ``read_liberty -min``
+     - as above
    * - ``reuss_fec_func.sdc``, ``reuss_fec_shift.sdc``
      - the block's constraints, with port delays on a register clock
        pin near the mean arrival
      - ``func`` and ``shift``
      - usable only in flat timing with the netlist
+
+A top reads each corner's pair as ``read_liberty -max reuss_fec_ss.lib``
+and ``read_liberty -min reuss_fec_ss_early.lib``. The arcs already hold
+the block's own 5% derate, so the top sets the block's arcs underated:
+``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``, and the
+same for ``-cell_check``, on ``[get_lib_cells */reuss_fec]``. The clock
+uncertainty is not in the arcs, and the top applies its own. The output
+tables are indexed by the whole capacitance of the output net, the
+pin's own (the block's wire to it) included, as Liberty counts it.
 
 The SRAM has a typical-only timing view, which the block's constraints
 derate by 10% on both sides. No path from a port to a port register
@@ -432,70 +449,79 @@ FAIL line on any of these:
 The timing comparison runs one session per corner, mode and side. The
 flat side reads the netlist with the final parasitics and the kit's
 libraries of that corner. The other side reads the abstract and the
-Liberty view under a top that holds the block as its only cell. Both
-read the block's own constraints, without driving cells and with every
-port delay counted from the clock pin, so that the two sessions see the
-same environment. Setup and hold, rising and falling, are compared at
-every port in ``func`` and at the scan ports in ``shift``. The reset
-ports are not compared because their bounds ignore clock latency, which
-a Liberty arc cannot express, and ``scan_en`` is held constant.
+late and early Liberty views (``-max`` and ``-min``) under a top that
+holds the block as its only cell, with the block's arcs underated as
+above. Both read the block's own constraints, without driving cells and
+with every port delay counted from the clock pin, so that the two
+sessions see the same environment. Setup and hold, rising and falling,
+are compared at every port in ``func`` and at the scan ports in
+``shift``. The reset ports are not compared because their bounds
+ignore clock latency, which a Liberty arc cannot express, and
+``scan_en`` is held constant.
 
-The check ends with VIEWS PASS or VIEWS FAIL. On final-4e's views it
-fails: the abstract and the GDS steps pass (the GDS's bounding box is
-exactly the abstract's 226.800 by 152.010 um), and the timing
-differences below stand, beyond the 5 ps bound in 72 port groups. On
-route-3's views the GDS had failed on its bounding box. The figures are
-the largest difference in each group, in either mode.
-A positive figure means that the Liberty view shows more slack than flat
-timing, which is optimistic.
+The check ends with VIEWS PASS or VIEWS FAIL. On views written by the
+current writer from final-4e's database it passes, with the largest
+difference 2.0 ps at SS (``east_data[140]``) and 0.9 ps at FF
+(``runs/excerpts/views_trial_final4e.txt``). Run final-6 repeated that
+database, but its own views were written before the last correction
+below and failed by up to 14.4 ps (``scan_out[10]`` at FF); the views of
+the hand-off are to be written again by ``make handoff`` at the current
+commit.
 
-.. list-table::
-   :header-rows: 1
+How the views came to agree
+---------------------------
 
-   * - Ports
-     - Setup, SS / FF
-     - Hold, SS / FF
-   * - ``west_llr``, ``west_valid``, ``west_hold``
-     - +36.3 / +20.0 ps
-     - +31.1 / +17.0 ps
-   * - ``scan_in``, ``ring_scan_in``, ``ring_in_*``
-     - +28.6 / +15.9 ps
-     - +28.8 / +16.2 ps
-   * - ``east_data``, ``east_flag``
-     - -29.4 / -13.4 ps
-     - +56.8 / +28.5 ps
-   * - ``east_valid``
-     - -28.5 / -13.1 ps
-     - +137.6 / +77.8 ps
-   * - ``scan_out``, ``ring_scan_out``, ``ring_out_*``
-     - -29.5 / -13.4 ps
-     - +48.2 / +23.2 ps
+The views that ``write_timing_model`` gives alone missed flat timing in
+72 port groups on final-4e (up to 36.3 ps optimistic on the inputs and
+137.6 ps on hold at the outputs). Trials on final-4e's database found
+four causes, and the view writer now handles each
+(``runs/excerpts/views_trial_final4e.txt``):
 
-Timing route-3's netlist again with the derates taken out showed two
-of the causes. The input checks in the Liberty views are the block's
-delays without its 5% derates, and a top-level derate cannot put them
-back, because it does not apply to check arcs. Each output has a single
-clock-to-output arc, taken from the latest path. A top that times hold
-at an output therefore uses the late path, and gains the spread between
-the two paths (125 ps on ``east_valid``, whose late path starts at a
-hold copy and its early one at the valid flop). The outputs' setup is up
-to 58 ps pessimistic at SS and 27 ps at FF, for a reason not yet
-settled. Note that the output arcs change with the port delays of the session that writes
-them, and a model written with the port delays on the clock pin moved
-them by up to 83 ps.
+* The writer leaves the derate out of its setup and hold arcs, and a
+  top-level derate cannot put it back, because it does not apply to
+  check arcs. Each input's setup and hold are now taken from the
+  block's paths with the derate: the latest data delay plus the flop's
+  setup less the earliest clock delay, and the latest clock delay plus
+  the flop's hold less the earliest data delay, the worst over the
+  port's registers.
+* The writer gives each output one clock-to-output arc, from the
+  latest path, which a top would also use for hold (``east_valid``'s
+  latest path starts at a hold copy, its earliest at the valid flop).
+  The early view now carries the earliest paths' arcs.
+* The writer's late arcs read up to 20 ps less than the latest paths
+  (``east_valid`` at SS), and the check had derated the block's arcs a
+  second time. The late arcs are now taken from the latest paths, and
+  the block's arcs are read underated.
+* The writer indexes an output's tables by the whole capacitance of the
+  net and gives the pin the capacitance of the block's own wire to it
+  (5.6 fF on ``east_data[232]``). The port is loaded with the rest when
+  the tables are measured, so a top with 10 fF on the pin reads the
+  arcs at 15.6 fF, as flat timing does. The tables also carry twice the
+  writer's loads.
 
-Until the views are written again, the top should time the block flat
-(netlist and parasitics, with the block's constraints) for sign-off. A
-top that uses the Liberty views must keep the figures above as margin
-on the inputs and on hold at the outputs.
+The flat timing of some outputs does not change smoothly with the
+load: in a probe of final-4e, ``scan_out[10]`` at SS read the same
+arrival, 529.8 ps, for every external load from 2 to 11.5 fF, and
+13.4 ps less at 16.3 fF, which looks like the delay calculator's
+handling of the port buffer and its wire rather than the layout.
+Between the tables' loads a
+Liberty view can only follow this linearly, so a top whose load on an
+output differs from the block's 10 fF budget may see a few picoseconds
+more difference than the check, which reads the budget's load only.
+The ``rst_n`` and ``ring_rst_n`` arcs are the writer's own and read
+360 ps more setup slack than the flat bound at SS: the top constrains
+these asynchronous resets to their synchronizers from the netlist, not
+from the Liberty views.
 
 The check was seen to fail on bad inputs. With ``west_llr[0]`` moved to
 the east edge in the abstract, it reported the pin against the
 database and against the plan. With the SS Liberty given as the FF one,
 it reported the operating point (0.63 V and 100 C against the kit's
 0.77 V and 0 C) and FF differences of up to -291.5 ps of setup and
-+318.4 ps of hold at ``east_valid``, against -12.6 and +71.1 ps on the
-real views.
++318.4 ps of hold at ``east_valid``. With each early view replaced by
+its late view, it reported hold at every output group and nothing
+else, up to +179.0 ps at ``east_valid`` at SS
+(``runs/excerpts/views_trial_final4e.txt``).
 
 Open items
 ==========
@@ -507,9 +533,11 @@ Open items
      - Figure (final-4e)
      - What it means for the top
    * - Liberty views against flat timing
-     - up to 36.3 ps optimistic on the inputs and 137.6 ps on hold at
-       the outputs, see above
-     - time the block flat, or keep the margins above
+     - final-6's views, written before the last correction, differ by
+       up to 14.4 ps (scan_out[10] at FF); the current writer gave
+       2.0 ps on final-4e's equal database
+     - use views written again by ``make handoff`` at the current
+       commit, or time the block flat
    * - Own clock check
      - skew 84.0 ps at SS against the 80 ps target; 8 west port
        registers up to 35.3 ps from the mean against the plan's 30 ps
@@ -526,6 +554,7 @@ Open items
      - 6.3 mW a macro in power and IR drop; typical-only timing
      - internal figures through the SRAMs are estimates
    * - Clean rebuild
-     - final-4e was carried on from final-4's routed database; a
-       ``make signoff`` from a clean checkout of 3168d55 has not run
-     - the views carry no release tag until it has
+     - final-6 is a clean ``make signoff`` of 23022a6 with SIGNOFF PASS;
+       the view writer changed after it
+     - the views carry no release tag until a clean run of the release
+       commit writes and checks them

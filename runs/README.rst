@@ -194,6 +194,17 @@ runs are the ``.rst`` files beside this one.
      - 0 router violations; sign-off's router, DRC and LVS items pass
      - 56,918 placed cells, 4,741 hold cells
      - 9,463 (sign-off)
+   * - final-6
+     - ``make signoff`` from a clean checkout of 23022a6, twelve threads,
+       to GDS, views, the recorded sign-off run and the own checks
+       (3 h 13 min wall, 28.5 GB); release run on its database
+     - 0 (worst slack +30.3, sign-off)
+     - 0
+     - +5.7 at FF (sign-off); SIGNOFF PASS, release run SIGNOFF PASS
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 56,918 placed cells, 4,741 hold cells
+     - 9,463 (sign-off)
 
 Cell counts leave out the six macros, taps and fill.
 

@@ -598,3 +598,34 @@ global routing at least). The way that the probe points to is to keep
 the staging group's far flops off a shared long net altogether, for
 example with a leaf tree of their own below the gate, built by the tree
 builder rather than by promotion.
+
+Run final-6
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+23022a6, twelve threads pinned to twelve cores, build folder empty:
+3 h 13 min wall time (detailed routing 68 min; other jobs ran on the
+three spare cores), 28.5 GB peak. A start at 5381324 had been stopped
+in placement when the view check was found to stop on two Liberty
+cells. The tree stage added 4,489 hold buffers and global route 214,
+the ECO stage swapped the same two flops as in final-4e, and
+``runs/signoff.csv`` came out unchanged: setup +30.3 ps, hold +5.7 ps
+at FF, port registers 35.3 ps, clock pin slew 37.6 ps at TT, IR drop
+1.71% and 1.98%, 99.3 mW (``excerpts/signoff_final6.txt``).
+
+Sign-off: **SIGNOFF PASS** (27 classes; the clone lay outside the project
+folder, so the lock class found no lock, and record is written rather
+than compared under ``--record``). The release run on the same database,
+from a checkout of 23022a6 beside the lock, gave SIGNOFF PASS with 29
+classes, lock and record included, in 68 min on three threads.
+
+Own checks: four-state simulation, scan shift simulation (16 chains of
+868 or 869 flops, ring chain 208), floorplan and threshold-voltage share
+pass. The clock check misses at SS as on final-4e (skew 84.0 ps, 8 port
+registers over 30 ps). The view check ends VIEWS FAIL: the writer at
+23022a6 loaded each output by the table's whole capacitance, while the
+table counts the pin's own capacitance too, and ``scan_out[10]`` read
+up to 14.4 ps apart at FF. The writer at 65dabee loads the port with the
+table's capacitance less the pin's and gave VIEWS PASS on final-4e's
+database (``excerpts/views_trial_final4e.txt``), whose stages final-6
+repeated; its rerun on final-6's database is not part of this record.

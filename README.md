@@ -11,7 +11,7 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 
 ![Routed layout](runs/route.png)
 
-The routed block (run final-4e), cells coloured by unit: the codeword-0
+The routed block (run final-4e, whose figures final-6 repeats), cells coloured by unit: the codeword-0
 macros stand in the north row and the codeword-1 macros in the south
 row, with the input stage and pass 1 to the west, the syndrome unit,
 record and update in the corridor between the rows, and pass 2 and the
@@ -19,24 +19,20 @@ east port flops to the east.
 
 ## Targets and results
 
-Figures come from run final-4e, at commit 3168d55. Run final-4 was
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-e77bc85 with an empty build folder, on twelve threads, from synthesis to
-the full sign-off run (2 h 19 min; detailed routing 56 min at a peak of
-28.2 GB). It missed hold at FF by 0.8 ps on two scan and port links.
-Run final-4e carried that build on at commit 3168d55, where the ECO
-stage swaps threshold voltages: make rebuilt from the ECO stage on
-(two flops swapped from LVT to RVT, no wire changed), then fill, GDS,
-the hand-off views, the recorded sign-off run and the own checks
-(`runs/closure.rst`, `runs/excerpts/signoff_final4.txt`,
-`runs/signoff.csv`). Final-4e is therefore not a rebuild from a clean
-checkout: the earlier stages are final-4's, whose inputs are equal in
-content at both commits. Later commits change only documents, run
-records, the pending list and the layout picture. The SRAM has a typical-only timing view,
-so paths through it, and the SRAM share of power and IR drop, are
-estimates.
+Figures come from run final-6: `make signoff SIGNOFF_FLAGS=--record` on
+a clean checkout of commit 23022a6 with an empty build folder, on twelve
+threads pinned to twelve cores, from synthesis through the ECO stage,
+GDS, the hand-off views, the full sign-off run and the own checks
+(3 h 13 min wall time, slowed by other jobs on the spare cores; peak
+28.5 GB in detailed routing). Every stage repeated final-4e's results:
+the ECO stage made the same two threshold-voltage swaps, and
+`runs/signoff.csv` came out unchanged (`runs/closure.rst`,
+`runs/excerpts/signoff_final6.txt`). Later commits change the view
+writer, the own clock check's make target, documents and run records.
+The SRAM has a typical-only timing view, so paths through it, and the
+SRAM share of power and IR drop, are estimates.
 
-| Target | Specification | Measured (final-4e) | Status |
+| Target | Specification | Measured (final-6) | Status |
 |---|---|---|---|
 | Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`, RTL) | met |
 | Latency | fixed, at most 100 enabled cycles | 85 for every beat | met |
@@ -53,21 +49,26 @@ estimates.
 | Slew, port buffers | Liberty's limits; a buffer at each port | worst 282.1 ps at SS (limit 320); every output buffered | met |
 | Routing, DRC, LVS | no violation; connectivity clean | router, DRC and LVS items pass | met |
 | IR drop, power | 3% a rail | VDD 1.71%, VSS 1.98%; 99.3 mW at TT on the workload | met |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS (final-4e) | passed |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS (final-6; release run too) | passed |
 
-Sign-off's verdict on final-4e is **SIGNOFF PASS**: every item of every
+Sign-off's verdict on final-6 is **SIGNOFF PASS**: every item of every
 class passes at SS, TT and FF in both modes, with the targets and the
-locked limits unchanged. The release run (`signoff run signoff/reuss_fec.toml --release`)
-on the same database also gave SIGNOFF PASS (`doc/release_notes.rst`).
-Still open: a `make signoff` from a clean checkout of 3168d55 that
-repeats these figures in one go, and with it the v1.0 tag; until then the block is signed off on
-final-4e's database only. Of the own checks on final-4e, the four-state
-simulation, the scan shift simulation, the floorplan check and the
-threshold-voltage share pass. The clock check misses at SS (skew 84.0 ps
-against its 80 ps target, 8 west port registers 30.9 to 35.3 ps from the
-mean against the planned 30), and the view check ends VIEWS FAIL (the
-Liberty views' single clock-to-output arc and their input checks without
-the 5% derate, `doc/integration.rst`). Both stand in `signoff/pending`.
+locked limits unchanged. That clone lay outside the project folder, where
+sign-off finds no lock; the release run (`signoff run signoff/reuss_fec.toml --release`)
+on the same database, from a checkout of 23022a6 beside the lock, gave
+SIGNOFF PASS with 29 classes, the lock and the record among them
+(`doc/release_notes.rst`). The block is signed off by sign-off; it is
+**not closed**: the own clock check misses at SS (skew 84.0 ps against
+the specification's 80 ps, 8 west port registers 30.9 to 35.3 ps from
+the mean against the planned 30), and the own view check of final-6
+ended VIEWS FAIL on views written at 23022a6. The view writer was
+corrected at 65dabee (outputs loaded by the table's capacitance less the
+pin's own) and gave VIEWS PASS on final-4e's database, which final-6
+repeats; its rerun on final-6's database is not recorded yet. The
+four-state simulation, the scan shift simulation, the floorplan check
+and the threshold-voltage share pass. No v1.0 tag: the release commit
+must first pass `make signoff` from a clean checkout with the corrected
+view writer. Open items stand in `signoff/pending`.
 
 ## RTL freeze
 
