@@ -464,9 +464,10 @@ current writer from final-4e's database it passes, with the largest
 difference 2.0 ps at SS (``east_data[140]``) and 0.9 ps at FF
 (``runs/excerpts/views_trial_final4e.txt``). Run final-6 repeated that
 database, but its own views were written before the last correction
-below and failed by up to 14.4 ps (``scan_out[10]`` at FF); the views of
-the hand-off are to be written again by ``make handoff`` at the current
-commit.
+below and failed by up to 14.4 ps (``scan_out[10]`` at FF). Written
+again by ``make handoff`` at cd919a2 from final-6's database, they pass
+with the same 2.0 and 0.9 ps (``runs/excerpts/signoff_final6.txt``);
+those are the views whose checksums the release notes list.
 
 How the views came to agree
 ---------------------------
@@ -533,11 +534,10 @@ Open items
      - Figure (final-4e)
      - What it means for the top
    * - Liberty views against flat timing
-     - final-6's views, written before the last correction, differ by
-       up to 14.4 ps (scan_out[10] at FF); the current writer gave
-       2.0 ps on final-4e's equal database
-     - use views written again by ``make handoff`` at the current
-       commit, or time the block flat
+     - within 2.0 ps at SS and 0.9 ps at FF on the views written at
+       cd919a2 from final-6; not yet within one clean run
+     - use those views (release notes), reading the early ones with
+       ``-min``
    * - Own clock check
      - skew 84.0 ps at SS against the 80 ps target; 8 west port
        registers up to 35.3 ps from the mean against the plan's 30 ps

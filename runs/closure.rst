@@ -628,4 +628,9 @@ table counts the pin's own capacitance too, and ``scan_out[10]`` read
 up to 14.4 ps apart at FF. The writer at 65dabee loads the port with the
 table's capacitance less the pin's and gave VIEWS PASS on final-4e's
 database (``excerpts/views_trial_final4e.txt``), whose stages final-6
-repeated; its rerun on final-6's database is not part of this record.
+repeated. ``make handoff check-views`` at cd919a2 on final-6's database
+then gave VIEWS PASS (worst 2.0 ps at SS, 0.9 ps at FF). ``make
+clock-skew`` now runs FF after an SS miss: FF skew 76.5 ps and port
+registers within 26.2 ps meet, but SRAM bank 4's clock is only 36.5 ps
+ahead of the mean against the planned 45 (sign-off's hold passes, with
+no hold cell on an SRAM input).

@@ -63,8 +63,10 @@ the specification's 80 ps, 8 west port registers 30.9 to 35.3 ps from
 the mean against the planned 30), and the own view check of final-6
 ended VIEWS FAIL on views written at 23022a6. The view writer was
 corrected at 65dabee (outputs loaded by the table's capacitance less the
-pin's own) and gave VIEWS PASS on final-4e's database, which final-6
-repeats; its rerun on final-6's database is not recorded yet. The
+pin's own); `make handoff check-views` at cd919a2 on final-6's database
+then gave VIEWS PASS (worst 2.0 ps at SS, 0.9 ps at FF). The clock
+check at FF, run for the first time, meets skew (76.5 ps) but finds SRAM
+bank 4's clock only 36.5 ps ahead of the mean against the planned 45. The
 four-state simulation, the scan shift simulation, the floorplan check
 and the threshold-voltage share pass. No v1.0 tag: the release commit
 must first pass `make signoff` from a clean checkout with the corrected
