@@ -90,6 +90,6 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(POST_FLOORPLAN_TCL) $(LAYER_PARASITICS_FILE)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_procs.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/scan_procs.tcl $(FLOW_DIR)/port_registers.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/scan_procs.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
 $(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

@@ -108,97 +108,6 @@ proc clock_load {pin} {
     return [expr {([$master isBlock] && $name eq "clk") || ($name eq "CLK" && ![clock_driver $inst])
         || ($name eq "CLK" && [string match ICG* [$master getName]])}]
 }
-# Leaf buffers among their flops
-# Where the tree builder legalized a leaf buffer away from its flops, every
-# clock pin of it lies beyond leaf_reach and would take a buffer fed from the
-# driver's input. Run final-6's LLR buffer staging group 11 so put 12 buffers
-# on one net that spans a macro row: 108 ps of slew on the placement estimate
-# and 187 ps routed, and its flops clocked 84 ps apart at SS (the
-# specification's skew is 80 ps), while its own leaf buffers were left with
-# only the tree builder's dummy loads. Such a buffer moves instead to the
-# centre of its clock pins, dummy loads with it, unless that lies on a macro
-# or its halo (the floorplan's hard blockages). It keeps its level, and only
-# its own input wire grows.
-set macro_keep_out {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        set box [$blockage getBBox]
-        lappend macro_keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set leaf_moves 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST) || ![string match clkbuf_* [$inst getName]]} {
-        continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-    }
-    lassign [$output getAvgXY] ok driver_x driver_y
-    set loads {}
-    set dummies {}
-    set children 0
-    foreach pin [[$output getNet] getITerms] {
-        if {![$pin isInputSignal]} {
-            continue
-        }
-        set load [$pin getInst]
-        if {[clock_load $pin]} {
-            lappend loads $pin
-        } elseif {[$load getFirstOutput] eq "NULL" || [[$load getFirstOutput] getNet] eq "NULL"} {
-            lappend dummies $load
-        } else {
-            set children 1
-        }
-    }
-    if {$children || [llength $loads] == 0} {
-        continue
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    set near 0
-    foreach pin $loads {
-        lassign [$pin getAvgXY] ok x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} {
-            incr near
-        }
-    }
-    if {$near > 0} {
-        continue
-    }
-    set centre_x [expr {int($sum_x / [llength $loads])}]
-    set centre_y [expr {int($sum_y / [llength $loads])}]
-    set blocked 0
-    foreach box $macro_keep_out {
-        lassign $box x0 y0 x1 y1
-        if {$centre_x >= $x0 && $centre_x <= $x1 && $centre_y >= $y0 && $centre_y <= $y1} {
-            set blocked 1
-        }
-    }
-    if {$blocked} {
-        continue
-    }
-    set shift_x [expr {$centre_x - $driver_x}]
-    set shift_y [expr {$centre_y - $driver_y}]
-    foreach moved [list $inst {*}$dummies] {
-        lassign [$moved getLocation] x y
-        $moved setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
-        $moved setPlacementStatus PLACED
-    }
-    incr leaf_moves
-}
-puts "Leaf buffers moved among their flops: $leaf_moves"
-estimate_parasitics -placement
-
 set leaf_buffers 0
 set leaf_pins 0
 set leaf_promoted 0
@@ -281,11 +190,7 @@ puts "Long leaves: $leaf_buffers buffers for $leaf_pins clock pins beyond [expr 
 estimate_parasitics -placement
 
 # The wire to the macro is slow at FF, where the cells are fast. A macro
-# still less than sram_advance ahead there moves its buffer one tree level
-# up. At 55 ps, run final-6's bank 4, whose branch carries a second buffer
-# near the macro and about 80 um of wire, read 55.4 ps on this estimate and
-# 36.5 ps routed (the plan asks 45); the other banks lost under 5 ps.
-set sram_advance 65.0
+# still less than 55 ps ahead there moves its buffer one tree level up.
 set register_mean [mean_clock_arrival clk fast]
 foreach pin $::sram_clock_pins name $sram_buffer_names {
     set buffer [$block findInst $name]
@@ -294,7 +199,7 @@ foreach pin $::sram_clock_pins name $sram_buffer_names {
         set advance [expr {$register_mean - [get_property $macro_pin arrival_min_rise]}]
         set input [$buffer findITerm A]
         set driver [[$input getNet] getFirstOutput]
-        if {$advance >= $sram_advance || $driver eq "NULL"} {
+        if {$advance >= 55 || $driver eq "NULL"} {
             break
         }
         set parent [[$driver getInst] findITerm A]
@@ -355,94 +260,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Clock gate delay buffers: $gate_buffers"
-
-# Late port registers
-# The specification's port budgets count from the mean register arrival, and
-# the plan keeps every port register within 30 ps of it. Run final-6's west
-# input registers (u_input position, aligned and hold stage 6) sat on two
-# leaf buffers fed from a level-one net with 70 ps of slew, and clocked 31 to
-# 35 ps after the mean at SS routed (32.9 on this estimate). A leaf that
-# drives a port register more than port_late after the mean is fed from its
-# driver's input, up to three levels, wherever all its port registers then
-# lie closest to the mean; no move crosses a clock gate. Arrivals are late ones
-# at SS.
-source [file join [file dirname $::env(POST_CTS_TCL)] port_registers.tcl]
-set port_late 15.0
-set registers [all_registers -clock clk -edge_triggered -clock_pins]
-set total 0.0
-set count 0
-foreach pin $registers {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-}
-set register_mean [expr {$total / $count}]
-set port_leaves {}
-set late_leaves {}
-foreach cell [lsort -unique [port_register_cells]] {
-    set inst [sta::sta_to_db_inst $cell]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-    }
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set leaf [[$driver getInst] getName]
-    dict lappend port_leaves $leaf [$clock_pin getName /]
-    set offset [expr {[get_property [get_pins [$clock_pin getName /]] arrival_max_rise] - $register_mean}]
-    if {$offset > $port_late} {
-        dict set late_leaves $leaf 1
-    }
-}
-proc port_spread {pins mean} {
-    set worst 0.0
-    foreach pin $pins {
-        set worst [expr {max($worst, abs([get_property [get_pins $pin] arrival_max_rise] - $mean))}]
-    }
-    return $worst
-}
-set leaf_lifts 0
-foreach name [dict keys $late_leaves] {
-    set pins [dict get $port_leaves $name]
-    set leaf [$block findInst $name]
-    set input [$leaf findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-        continue
-    }
-    set original [$input getNet]
-    set best [list [port_spread $pins $register_mean] $original]
-    set net $original
-    for {set level 0} {$level < 3} {incr level} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set parent [[$driver getInst] findITerm A]
-        if {$parent eq "NULL" || [$parent getNet] eq "NULL"} {
-            break
-        }
-        set net [$parent getNet]
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        set spread [port_spread $pins $register_mean]
-        if {$spread < [lindex $best 0]} {
-            set best [list $spread $net]
-        }
-    }
-    $input disconnect
-    $input connect [lindex $best 1]
-    estimate_parasitics -placement
-    if {[lindex $best 1] ne $original} {
-        incr leaf_lifts
-    }
-    puts [format "Port leaf %s (%d port registers): on %s, farthest %.1f ps from the mean" \
-        $name [llength $pins] [[lindex $best 1] getName] [lindex $best 0]]
-}
-puts "Port leaves fed from higher up: $leaf_lifts"
 
 # Chains in leaf order, now that the leaves are built
 source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]

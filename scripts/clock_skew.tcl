@@ -68,11 +68,33 @@ if {$skew > $skew_limit} {
 }
 
 # Port registers
-# Picked as in sign-off (flow/port_registers.tcl).
-source [file join [file dirname [info script]] .. flow port_registers.tcl]
-if {[catch {port_register_cells} port_cells]} {
-    puts "MISS $port_cells"
+# Picked as in sign-off. Every input but the clocks counts, scan ports
+# included, and so does the fan-in of every output. A path under
+# set_max_delay is left out because its bound ignores clock latency, which
+# drops the first flop of the rst_n synchronizer.
+set port_cells {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+        -group_path_count 10000000 -endpoint_path_count 1] {
+    if {![$path is_path_delay] && ([$path is_check] || [$path is_latch_check])} {
+        lappend port_cells [get_cells -of_objects [get_property $path endpoint]]
+    }
+}
+
+set output_pins {}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+        -group_path_count 10000000 -endpoint_path_count 1] {
+    if {[$path is_output_delay]} {
+        lappend output_pins [get_property $path endpoint]
+    }
+}
+if {[llength $output_pins] == 0} {
+    puts "MISS no output port has an output delay"
     exit 1
+}
+foreach pin [get_fanin -to $output_pins -flat -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+        lappend port_cells [get_cells -of_objects $pin]
+    }
 }
 
 set port_registers {}
