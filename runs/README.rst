@@ -4,8 +4,8 @@ Reuss-FEC runs
 
 One row for each flow run that decided something. Slack and area are at
 the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF
-with 8 ps. Runs use eight threads, except final-3, final-4 and final-4e,
-which use twelve, and cts-9 and cts-10, which use three. Records of the
+with 8 ps. Runs use eight threads, except final-3 to final-8, which use
+twelve, and cts-9 and cts-10 (its global route too), which use three. Records of the
 runs are the ``.rst`` files beside this one.
 
 .. list-table::
@@ -205,13 +205,50 @@ runs are the ``.rst`` files beside this one.
      - 0 router violations; sign-off's router, DRC and LVS items pass
      - 56,918 placed cells, 4,741 hold cells
      - 9,463 (sign-off)
+   * - cts-10 at global route
+     - global route of cts-10's tree-stage database, three threads
+     - -20.0 (global-route estimate; final-6 -1.9)
+     - not recorded
+     - +15.0 (global-route estimate)
+     - 0
+     - not routed
+     - own clock check skew 87.0 ps and port registers +42.8 ps at SS
+       (final-6 at global route 81.3 and +34.4)
+     - not recorded
+   * - final-7
+     - ``make signoff`` from a clean checkout of 8b84881 beside the
+       lock, twelve threads pinned, to GDS, views, the recorded sign-off
+       run and the own checks (2 h 59 min wall, 28.6 GB); release run
+       on its database
+     - 0 (worst slack +30.3, sign-off)
+     - 0
+     - +5.7 at FF (sign-off); SIGNOFF PASS with 28 classes, lock
+       included; own view check VIEWS PASS
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 56,918 placed cells, 4,741 hold cells
+     - 9,463 (sign-off)
+   * - final-8 (cts-11)
+     - ``make signoff`` from a clean checkout of bf40fee (leaf buffers
+       moved among their flops, port leaves fed from higher up, SRAM
+       advance 65 ps), twelve threads; stopped in detailed routing
+       after global route read worse; not adopted
+     - -16.9 (global-route estimate; final-6 -1.9)
+     - not recorded
+     - +15.2 (global-route estimate)
+     - 0
+     - stopped before detailed routing ended
+     - 4,533 + 210 hold buffers; own clock check skew 89.0 ps and port
+       registers +53.4 ps at SS, SRAM bank 4 64.9 ps ahead at FF
+     - not recorded
 
 Cell counts leave out the six macros, taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``), which rewrites
 each figure's row; every row now holds run final-4e's value
-(``excerpts/signoff_final4.txt``). The earlier runs' verdicts are in
+(``excerpts/signoff_final4.txt``), which final-6 and final-7 wrote again
+unchanged (``excerpts/signoff_final6.txt``, ``excerpts/signoff_final7.txt``). The earlier runs' verdicts are in
 ``excerpts/signoff_final2.txt``, ``excerpts/signoff_final1.txt`` and
 ``excerpts/signoff_route3.txt``. Route-1's recorded run is in
 ``excerpts/signoff_route1_recorded.txt``. Runs cts-2 and grt-1

@@ -634,3 +634,83 @@ clock-skew`` now runs FF after an SS miss: FF skew 76.5 ps and port
 registers within 26.2 ps meet, but SRAM bank 4's clock is only 36.5 ps
 ahead of the mean against the planned 45 (sign-off's hold passes, with
 no hold cell on an SRAM input).
+
+Trial cts-11, run final-8
+=========================
+
+The third tree-stage attempt at the clock check's misses, each part
+aimed at a cause that the probe of final-6's routed database found
+(``excerpts/skew_trials.txt``):
+
+* a leaf buffer of the tree builder whose every clock pin lay beyond
+  the 20 um reach moved to the centre of its pins, unless that lay on a
+  macro or its halo, so that staging group 11's flops no longer took
+  twelve promoted buffers on one net (19 buffers moved; long leaves fell
+  from 102 buffers for 307 pins to 72 for 162);
+* a leaf that drove a port register more than 15 ps after the mean was
+  fed from its driver's input, up to three levels, wherever its port
+  registers lay closest to the mean (23 leaves moved; each read within
+  17 ps when it moved);
+* an SRAM buffer moved up until its macro was 65 ps ahead at FF on the
+  estimate, since bank 4 had lost 19 ps between that estimate and routing.
+
+Commit bf40fee carried it (patch ``trials/cts-11_leaf_moves_port_lifts.patch``),
+and run final-8 (``make signoff`` from a clean checkout, twelve
+threads) was started on it and judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own clock check, SS
+     - final-6 at global route
+     - final-8 after the tree (estimate)
+     - final-8 at global route
+   * - skew
+     - 81.3 ps
+     - 84.5 ps
+     - 89.0 ps
+   * - port registers
+     - -15.5 to +34.4 ps
+     - -21.3 to +49.4 ps
+     - -22.5 to +53.4 ps
+   * - SRAM bank 4 at FF
+     - 45.5 ps
+     - 77.6 ps
+     - 64.9 ps
+   * - worst setup slack
+     - -1.9 ps
+     - -11.9 ps
+     - -16.9 ps
+
+The SRAM part worked; the other two made the misses worse. Each port leaf
+was judged alone against a fixed mean, while every lift added a load to
+the same upper nets (several leaves landed on ``clknet_0_clk_regs``), so
+the leaves lifted first came later again, and the west registers ended
+53 ps after the mean. The moved leaf buffers lengthened their own input
+wires on nets that the tree builder had balanced without them. Final-8
+was stopped in detailed routing, and the tree stage went back to
+8b84881's (commit 08fad15). A fix that holds would have to rebalance the
+upper nets after the leaves move, that is let the tree builder build the
+far flops' leaves (for example ``clock_tree_synthesis`` on a leaf net of
+their own below the gate) rather than edit its tree afterwards.
+
+Run final-7
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+8b84881, cloned beside the lock, twelve threads pinned to twelve cores,
+build folder empty: 2 h 59 min wall time (detailed routing 53 min), 28.6
+GB peak. Every stage repeated final-6 and final-4e: 4,489 hold buffers
+after the tree and 214 at global route, the same two threshold-voltage
+swaps in the ECO stage, 56,918 placed cells, and ``runs/signoff.csv``
+came out unchanged (``excerpts/signoff_final7.txt``).
+
+Sign-off: **SIGNOFF PASS**, 28 classes, the lock among them (record is
+written under ``--record``, not compared). Own checks: four-state
+simulation, scan shift simulation (16 chains of 868 or 869 flops, ring
+chain 208), threshold-voltage share (SLVT 5.3%) and floorplan pass; the
+view check gives **VIEWS PASS** on the run's own views (worst 2.0 ps at
+SS, 0.9 ps at FF); the clock check misses as on final-6 (skew 84.0 ps and
+8 port registers over 30 ps at SS, SRAM bank 4 36.5 ps ahead at FF), so
+``make signoff`` ended with status 2. The release run on its database is
+recorded in ``doc/release_notes.rst``.
