@@ -12,21 +12,21 @@ in every cycle are given in the Reuss-FEC interface specification. These
 notes cover what the top-level team needs beyond that to place, connect
 and time the block.
 
-Each figure names the run that gave it. Run final-4e gives the
-hand-off database: run final-4 built it by ``make signoff`` from a clean
-checkout of commit e77bc85 up to detailed routing, and final-4e carried
-that build on at commit 3168d55 through the post-route ECO (two flops
-swapped from LVT to RVT), GDS, the views and the sign-off run. Runs
-final-2, final-1 and route-3 came before. Sign-off's verdict on
-final-4e is SIGNOFF PASS at SS, TT and FF in both modes; the block's
-netlist is equal to the RTL, its 24 gate-level runs pass, and its IR
-drop is 1.71% on VDD and 1.98% on VSS with 99.3 mW at TT on the
-workload. A rebuild from a clean checkout of 3168d55 has not yet been
-run. The misses of the project's own checks that still stand are listed
-at the end and in ``signoff/pending``. The outline, pins, chains and
-power pins below were read from final-1, and the flow has placed them
-the same way since; the clock, port, power and view figures are
-final-4e's.
+Each figure names the run that gave it. Run final-7 gives the
+hand-off database and views: ``make signoff`` from a clean checkout of
+commit 8b84881 (tag v1.0) on twelve threads, from synthesis through the
+post-route ECO (two flops swapped from LVT to RVT), GDS, the views, the
+sign-off run and the own checks. It repeated runs final-6 and final-4e
+stage for stage (the same hold buffers, ECO swaps, cell counts and
+sign-off figures), so figures read on final-4e's database below hold for
+final-7's. Sign-off's verdict on final-7 is SIGNOFF PASS at SS, TT and FF
+in both modes; the block's netlist is equal to the RTL, its 24 gate-level
+runs pass, and its IR drop is 1.71% on VDD and 1.98% on VSS with 99.3 mW
+at TT on the workload. The misses of the project's own checks that still
+stand are listed at the end and in ``signoff/pending``. The outline,
+pins, chains and power pins below were read from final-1, and the flow
+has placed them the same way since; the clock, port and power figures
+are final-4e's, the view figures final-7's.
 
 Outline and pins
 ================
@@ -459,15 +459,12 @@ are compared at every port in ``func`` and at the scan ports in
 ignore clock latency, which a Liberty arc cannot express, and
 ``scan_en`` is held constant.
 
-The check ends with VIEWS PASS or VIEWS FAIL. On views written by the
-current writer from final-4e's database it passes, with the largest
-difference 2.0 ps at SS (``east_data[140]``) and 0.9 ps at FF
-(``runs/excerpts/views_trial_final4e.txt``). Run final-6 repeated that
-database, but its own views were written before the last correction
-below and failed by up to 14.4 ps (``scan_out[10]`` at FF). Written
-again by ``make handoff`` at cd919a2 from final-6's database, they pass
-with the same 2.0 and 0.9 ps (``runs/excerpts/signoff_final6.txt``);
-those are the views whose checksums the release notes list.
+The check ends with VIEWS PASS or VIEWS FAIL. On run final-7's own views
+it passes, with the largest difference 2.0 ps at SS (``east_data[140]``)
+and 0.9 ps at FF (``east_data[229]``; ``runs/excerpts/signoff_final7.txt``);
+those are the views whose checksums the release notes list. Run final-6
+had written its views before the last correction below and failed by up
+to 14.4 ps (``scan_out[10]`` at FF).
 
 How the views came to agree
 ---------------------------
@@ -531,30 +528,27 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Figure (final-4e)
+     - Figure (final-7)
      - What it means for the top
-   * - Liberty views against flat timing
-     - within 2.0 ps at SS and 0.9 ps at FF on the views written at
-       cd919a2 from final-6; not yet within one clean run
-     - use those views (release notes), reading the early ones with
-       ``-min``
    * - Own clock check
-     - skew 84.0 ps at SS against the 80 ps target; 8 west port
-       registers up to 35.3 ps from the mean against the plan's 30 ps
-       (sign-off's 44.45 ps passes)
-     - the west input margins above already count these registers
+     - skew 84.0 ps at SS against the 80 ps target (76.5 ps at FF); 8
+       west port registers up to 35.3 ps from the mean at SS against the
+       plan's 30 ps (sign-off's 44.45 ps passes); SRAM bank 4's clock
+       36.5 ps ahead of the mean at FF against the plan's 45 ps
+       (sign-off's hold passes, no hold cell on an SRAM input)
+     - the west input margins above already count these registers; the
+       SRAM figure is internal to the block
    * - GDS layer 31/0
      - final-1: the bounding box matches the abstract, and layer 31/0
        lies inside the core (x = 49.516 to 177.266 um); not read again
-       on final-4e's GDS
+       on later GDS
      - the flow's placement blockages around the macro rows stand in
        the GDS on layer 31/0, which is no layer of the kit; strip that
        layer before merging
    * - SRAM power and timing
      - 6.3 mW a macro in power and IR drop; typical-only timing
      - internal figures through the SRAMs are estimates
-   * - Clean rebuild
-     - final-6 is a clean ``make signoff`` of 23022a6 with SIGNOFF PASS;
-       the view writer changed after it
-     - the views carry no release tag until a clean run of the release
-       commit writes and checks them
+   * - Reset arcs in the Liberty views
+     - ``rst_n`` and ``ring_rst_n`` arcs are the writer's own, 360 ps
+       optimistic at SS, not compared
+     - time the resets to their synchronizers from the netlist

@@ -296,7 +296,11 @@ fail once on a bad input.
      - on route-3's views: abstract clean; GDS box 152.2 um high against
        the LEF's 150.39 (macro keep-outs past the die); Liberty against
        flat timing beyond 5 ps in every port group (arcs without the 5%
-       derate, one clock-to-output arc from the late path); VIEWS FAIL
+       derate, one clock-to-output arc from the late path); VIEWS FAIL.
+       On final-7's own views: VIEWS PASS, worst 2.0 ps at SS and 0.9 ps
+       at FF
      - a LEF with ``west_llr[0]`` moved to the east edge, and the SS
-       Liberty given as the FF one (0.63 V, 100 C): both fail
+       Liberty given as the FF one (0.63 V, 100 C): both fail; each
+       early view replaced by its late view: every output hold group
+       fails (+179.0 ps at ``east_valid``)
 
