@@ -223,7 +223,8 @@ runs are the ``.rst`` files beside this one.
      - 0 (worst slack +30.3, sign-off)
      - 0
      - +5.7 at FF (sign-off); SIGNOFF PASS with 28 classes, lock
-       included; own view check VIEWS PASS
+       included; release run SIGNOFF PASS (29 classes); own view check
+       VIEWS PASS
      - 0
      - 0 router violations; sign-off's router, DRC and LVS items pass
      - 56,918 placed cells, 4,741 hold cells

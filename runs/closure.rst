@@ -712,5 +712,7 @@ chain 208), threshold-voltage share (SLVT 5.3%) and floorplan pass; the
 view check gives **VIEWS PASS** on the run's own views (worst 2.0 ps at
 SS, 0.9 ps at FF); the clock check misses as on final-6 (skew 84.0 ps and
 8 port registers over 30 ps at SS, SRAM bank 4 36.5 ps ahead at FF), so
-``make signoff`` ended with status 2. The release run on its database is
-recorded in ``doc/release_notes.rst``.
+``make signoff`` ended with status 2. The release run on its database,
+``signoff run signoff/reuss_fec.toml --release`` from the same checkout on
+three threads, gave SIGNOFF PASS with 29 classes, lock and record
+included, in 95 min; commit 8b84881 carries the tag v1.0.

@@ -11,7 +11,7 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 
 ![Routed layout](runs/route.png)
 
-The routed block (run final-4e, whose figures final-6 repeats), cells coloured by unit: the codeword-0
+The routed block (run final-7, drawn by `flow/image.tcl` from its final database; the picture is byte-identical to final-4e's), cells coloured by unit: the codeword-0
 macros stand in the north row and the codeword-1 macros in the south
 row, with the input stage and pass 1 to the west, the syndrome unit,
 record and update in the corridor between the rows, and pass 2 and the
@@ -19,20 +19,19 @@ east port flops to the east.
 
 ## Targets and results
 
-Figures come from run final-6: `make signoff SIGNOFF_FLAGS=--record` on
-a clean checkout of commit 23022a6 with an empty build folder, on twelve
-threads pinned to twelve cores, from synthesis through the ECO stage,
-GDS, the hand-off views, the full sign-off run and the own checks
-(3 h 13 min wall time, slowed by other jobs on the spare cores; peak
-28.5 GB in detailed routing). Every stage repeated final-4e's results:
-the ECO stage made the same two threshold-voltage swaps, and
-`runs/signoff.csv` came out unchanged (`runs/closure.rst`,
-`runs/excerpts/signoff_final6.txt`). Later commits change the view
-writer, the own clock check's make target, documents and run records.
-The SRAM has a typical-only timing view, so paths through it, and the
-SRAM share of power and IR drop, are estimates.
+Figures come from run final-7: `make signoff SIGNOFF_FLAGS=--record` on
+a clean checkout of commit 8b84881 (tag v1.0) with an empty build folder,
+on twelve threads pinned to twelve cores, from synthesis through the ECO
+stage, GDS, the hand-off views, the full sign-off run and the own checks
+(2 h 59 min wall time; peak 28.6 GB in detailed routing). Every stage
+repeated final-6 and final-4e: the ECO stage made the same two
+threshold-voltage swaps, and `runs/signoff.csv` came out unchanged
+(`runs/closure.rst`, `runs/excerpts/signoff_final7.txt`). Later commits
+change run records and documents only; the flow, constraints, RTL and
+scripts are 8b84881's. The SRAM has a typical-only timing view, so paths
+through it, and the SRAM share of power and IR drop, are estimates.
 
-| Target | Specification | Measured (final-6) | Status |
+| Target | Specification | Measured (final-7) | Status |
 |---|---|---|---|
 | Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`, RTL) | met |
 | Latency | fixed, at most 100 enabled cycles | 85 for every beat | met |
@@ -45,32 +44,32 @@ SRAM share of power and IR drop, are estimates.
 | Cells | about 50,000 placed | 56,918 placed cells, 4,741 of them hold cells (final-2: 54,910 and 2,701) | over plan by the hold cells |
 | Clock slew | 60 ps at TT | worst 37.6 ps (sign-off) | met |
 | Port registers | within 44.45 ps of the mean (sign-off) | up to 35.3 ps at SS, 0 of 1,080 over | met |
-| Skew | 80 ps (own clock check) | 84.0 ps at SS | missed (own check) |
+| Skew | 80 ps (own clock check) | 84.0 ps at SS, 76.5 ps at FF | missed at SS (own check) |
+| Port registers, SRAM clock (plan) | 30 ps from the mean; SRAM 45 ps ahead | 8 west registers 30.9 to 35.3 ps at SS; SRAM bank 4 36.5 ps ahead at FF | missed (own check) |
 | Slew, port buffers | Liberty's limits; a buffer at each port | worst 282.1 ps at SS (limit 320); every output buffered | met |
 | Routing, DRC, LVS | no violation; connectivity clean | router, DRC and LVS items pass | met |
 | IR drop, power | 3% a rail | VDD 1.71%, VSS 1.98%; 99.3 mW at TT on the workload | met |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS (final-6; release run too) | passed |
+| Hand-off views | Liberty within the stated bound of flat timing | VIEWS PASS: worst 2.0 ps at SS, 0.9 ps at FF (bound 5 ps) | met |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS (final-7, 28 classes with the lock; release run SIGNOFF PASS) | passed |
 
-Sign-off's verdict on final-6 is **SIGNOFF PASS**: every item of every
+Sign-off's verdict on final-7 is **SIGNOFF PASS**: every item of every
 class passes at SS, TT and FF in both modes, with the targets and the
-locked limits unchanged. That clone lay outside the project folder, where
-sign-off finds no lock; the release run (`signoff run signoff/reuss_fec.toml --release`)
-on the same database, from a checkout of 23022a6 beside the lock, gave
-SIGNOFF PASS with 29 classes, the lock and the record among them
-(`doc/release_notes.rst`). The block is signed off by sign-off; it is
-**not closed**: the own clock check misses at SS (skew 84.0 ps against
-the specification's 80 ps, 8 west port registers 30.9 to 35.3 ps from
-the mean against the planned 30), and the own view check of final-6
-ended VIEWS FAIL on views written at 23022a6. The view writer was
-corrected at 65dabee (outputs loaded by the table's capacitance less the
-pin's own); `make handoff check-views` at cd919a2 on final-6's database
-then gave VIEWS PASS (worst 2.0 ps at SS, 0.9 ps at FF). The clock
-check at FF, run for the first time, meets skew (76.5 ps) but finds SRAM
-bank 4's clock only 36.5 ps ahead of the mean against the planned 45. The
-four-state simulation, the scan shift simulation, the floorplan check
-and the threshold-voltage share pass. No v1.0 tag: the release commit
-must first pass `make signoff` from a clean checkout with the corrected
-view writer. Open items stand in `signoff/pending`.
+locked limits unchanged, the lock compared. The release run
+(`signoff run signoff/reuss_fec.toml --release`) on the same database
+gave SIGNOFF PASS with 29 classes (`doc/release_notes.rst`). The own checks of the
+same run: the four-state simulation, the scan shift simulation, the
+threshold-voltage share, the floorplan check and the view check pass
+(VIEWS PASS on the run's own views). The own clock check misses, so the
+block is **not signed off against all its targets**: skew 84.0 ps at SS
+against the specification's 80 ps, 8 west port registers 30.9 to 35.3 ps
+from the mean against the planned 30 ps, and SRAM bank 4's clock only
+36.5 ps ahead of the mean at FF against the planned 45 ps (sign-off's
+port-register and hold checks pass, and no hold cell sits on an SRAM
+input). Three tree-stage fixes were tried (cts-9, cts-10, cts-11, the
+last as run final-8 judged at global route); each read worse and none
+was adopted (`runs/closure.rst`). The miss stands in `signoff/pending`
+with its figures and cause. Release 1.0 is tagged v1.0 on commit 8b84881,
+the commit of run final-7.
 
 ## RTL freeze
 
@@ -114,7 +113,7 @@ apply.
 | `make ci` | the test command, run by `.ci/run`: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus check, the flow through global placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the placed database, and the scan shift simulation of the stitched netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages into `build/reuss_fec`; `route` ends with the post-route ECO stage (`flow/route_eco.tcl`), which times the routed database on extracted parasitics and mends misses by threshold-voltage swaps that leave every wire in place (`ECO_MODE=report` only reports; `ECO_MODE=cells` also adds and resizes cells and reroutes, not yet seen through), and `finish` writes the final database, netlist, SPEF and GDS |
 | `make handoff` | hand-off views in `build/reuss_fec/handoff`: GDS, abstract LEF, netlist, SPEF, Liberty for SS and FF (each written in a session with one corner loaded; the block's 5% derate is set there, and the writer keeps it in the delay arcs only, not in the input checks), and stand-alone SDC for both modes |
-| `make check-views` | the hand-off views as the top reads them: LEF outline, pins and obstructions, GDS top cell and size, and each port's Liberty timing against flat timing of the netlist and SPEF within 5 ps at SS and FF |
+| `make check-views` | the hand-off views as the top reads them: LEF outline, pins and obstructions, GDS top cell and size, and each port's Liberty timing against flat timing of the netlist and SPEF within 5 ps at SS and FF; seen to fail on a LEF with one pin moved, on the SS Liberty given as the FF one, and on early views replaced by late ones (`runs/README.rst`, section Own checks) |
 | `make signoff` | the whole flow to GDS with the ECO stage, the hand-off views, the full sign-off run, then the own checks (four-state simulation, scan shift simulation, SLVT share, clock skew and port registers, floorplan, instance census, views) on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make clock-skew`, `make check-vt`, `make check-floorplan`, `make census` | the own clock, Vt and floorplan checks, and the instance counts by kind, on a built database |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
