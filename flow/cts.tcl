@@ -33,9 +33,32 @@ estimate_parasitics -placement
 # macro asks 50 ps of hold on every input, so its clock must come at least
 # 45 ps before the flops that drive it, or each input needs delay cells.
 set register_mean [mean_clock_arrival clk fast]
+
+# A buffer fed from the clock port through buffers alone, with no clock gate
+# on the way. A tap behind a gate would clock the macro only while the gate
+# is open; with register clusters below wide gates, trial cts-12 found gated
+# nodes inside the window.
+proc ungated_clock_buffer {inst} {
+    for {set level 0} {$level < 64} {incr level} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [[$input getNet] getBTerms]] > 0}]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+            return 0
+        }
+    }
+    return 0
+}
+
 set taps {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+    if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST) || ![ungated_clock_buffer $inst]} {
         continue
     }
     set output [$inst getFirstOutput]
@@ -190,7 +213,12 @@ puts "Long leaves: $leaf_buffers buffers for $leaf_pins clock pins beyond [expr 
 estimate_parasitics -placement
 
 # The wire to the macro is slow at FF, where the cells are fast. A macro
-# still less than 55 ps ahead there moves its buffer one tree level up.
+# still less than sram_advance ahead there moves its buffer one tree level
+# up. At 55 ps, run final-6's bank 4, whose branch carries a second buffer
+# near the macro and about 80 um of wire, read 55.4 ps on this estimate and
+# 36.5 ps routed (plan 45); trial cts-11 moved it at 65 ps and read 64.9 ps
+# at global route.
+set sram_advance 65.0
 set register_mean [mean_clock_arrival clk fast]
 foreach pin $::sram_clock_pins name $sram_buffer_names {
     set buffer [$block findInst $name]
@@ -199,10 +227,13 @@ foreach pin $::sram_clock_pins name $sram_buffer_names {
         set advance [expr {$register_mean - [get_property $macro_pin arrival_min_rise]}]
         set input [$buffer findITerm A]
         set driver [[$input getNet] getFirstOutput]
-        if {$advance >= 55 || $driver eq "NULL"} {
+        if {$advance >= $sram_advance || $driver eq "NULL"} {
             break
         }
         set parent [[$driver getInst] findITerm A]
+        if {$parent eq "NULL" || [$parent getNet] eq "NULL"} {
+            break
+        }
         disconnect_pin [[$input getNet] getName] [$input getName /]
         connect_pin [[$parent getNet] getName] [$input getName /]
         estimate_parasitics -placement
@@ -224,15 +255,14 @@ foreach pin $registers {
 }
 set register_mean [expr {$total / [llength $registers]}]
 set gate_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
+
+# Buffers ahead of the clock pin of a gate or cluster buffer, from its
+# registers' late arrivals at SS
+proc delay_early_branch {clock_pin output_net register_mean buffer_delay late_bound} {
+    set sinks [clock_sinks $output_net]
+    if {[llength $sinks] == 0} {
+        return 0
     }
-    set clock_pin [$inst findITerm CLK]
-    if {[get_full_name [get_property [get_pins [$clock_pin getName /]] clocks]] ne "clk"} {
-        continue
-    }
-    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
     set total 0.0
     foreach sink $sinks {
         set late [get_property [get_pins [$sink getName /]] arrival_max_rise]
@@ -256,8 +286,28 @@ foreach inst [$block getInsts] {
     for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$clock_pin getName /]] \
             -buffer_name gate_delay_buffer -net_name gate_delay
-        incr gate_buffers
     }
+    return $count
+}
+
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[get_full_name [get_property [get_pins [$clock_pin getName /]] clocks]] ne "clk"} {
+        continue
+    }
+    incr gate_buffers [delay_early_branch $clock_pin [[$inst findITerm GCLK] getNet] \
+        $register_mean $buffer_delay $late_bound]
+}
+
+# Register clusters, each alone, once the gates above them have moved
+estimate_parasitics -placement
+foreach name $::clock_cluster_buffers {
+    set inst [$block findInst $name]
+    incr gate_buffers [delay_early_branch [$inst findITerm A] [[$inst findITerm Y] getNet] \
+        $register_mean $buffer_delay $late_bound]
 }
 puts "Clock gate delay buffers: $gate_buffers"
 

@@ -17,7 +17,7 @@ proc kind {inst} {
     }
     foreach {pattern kind} {
         hold* hold clkbuf* tree clkload* tree clock_leaf_buffer* tree sram_clock_buffer* tree
-        gate_delay_buffer* tree delaybuf* tree input* port output* port port_buffer* port eco_port_buffer* port
+        gate_delay_buffer* tree clock_cluster_buffer* tree delaybuf* tree input* port output* port port_buffer* port eco_port_buffer* port
     } {
         if {[string match $pattern $name]} {
             return $kind
