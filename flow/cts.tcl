@@ -241,6 +241,83 @@ foreach pin $::sram_clock_pins name $sram_buffer_names {
     puts [format "%s on %s" [$buffer getName] [[[$buffer findITerm A] getNet] getName]]
 }
 
+# Late branches
+# The tree builder pads the branch of a gate or of a register cluster with
+# delay buffers (delaybuf_*) to meet its own estimate of the deepest
+# branch, and some branches come out late on this estimate: in trial
+# cts-14 a cluster of west input hold flops sat behind six of them, 28 ps
+# after the mean at SS (the plan allows port registers 30). A branch whose
+# registers' mean comes more than late_lift after the mean of all registers
+# moves its clock pin to the input of the delay buffer ahead of it, one
+# buffer at a time, while such a buffer drives it. A delay buffer left
+# without loads is removed. Arrivals here are late ones at SS.
+set late_lift 12.0
+proc late_arrival_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins [$pin getName /]] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set registers [all_registers -clock clk -edge_triggered -clock_pins]
+set total 0.0
+foreach pin $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set register_mean [expr {$total / [llength $registers]}]
+set branches {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend branches [list [$inst findITerm CLK] [$inst findITerm GCLK]]
+    }
+}
+foreach name $::clock_cluster_buffers {
+    set inst [$block findInst $name]
+    lappend branches [list [$inst findITerm A] [$inst findITerm Y]]
+}
+set lifts 0
+set removed 0
+foreach branch $branches {
+    lassign $branch clock_pin output
+    if {[get_full_name [get_property [get_pins [$clock_pin getName /]] clocks]] ne "clk"} {
+        continue
+    }
+    set sinks [clock_sinks [$output getNet]]
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    for {set i 0} {$i < 6} {incr i} {
+        if {[late_arrival_mean $sinks] - $register_mean <= $late_lift} {
+            break
+        }
+        set net [$clock_pin getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+            break
+        }
+        set delay_buffer [$driver getInst]
+        set upstream [[$delay_buffer findITerm A] getNet]
+        disconnect_pin [$net getName] [$clock_pin getName /]
+        connect_pin [$upstream getName] [$clock_pin getName /]
+        incr lifts
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            disconnect_pin [$upstream getName] [[$delay_buffer findITerm A] getName /]
+            disconnect_pin [$net getName] [$driver getName /]
+            odb::dbInst_destroy $delay_buffer
+            odb::dbNet_destroy $net
+            incr removed
+        }
+        estimate_parasitics -placement
+    }
+}
+puts "Late branches: $lifts delay buffers passed, $removed removed"
+
 # Early clock gates
 # The tree builder balances the gates' branches coarsely, and some gates sit
 # on short branches, so their flops clock up to 60 ps before the rest. Buffers
