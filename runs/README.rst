@@ -4,8 +4,8 @@ Reuss-FEC runs
 
 One row for each flow run that decided something. Slack and area are at
 the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF
-with 8 ps. Runs use eight threads, except final-3 to final-8, which use
-twelve, and cts-9 and cts-10 (its global route too), which use three. Records of the
+with 8 ps. Runs use eight threads, except final-3 to final-10, which use
+twelve, and cts-9 and cts-10 (its global route too), which use three, and cts-12 to cts-15, which use six. Records of the
 runs are the ``.rst`` files beside this one.
 
 .. list-table::
@@ -241,6 +241,34 @@ runs are the ``.rst`` files beside this one.
      - stopped before detailed routing ended
      - 4,533 + 210 hold buffers; own clock check skew 89.0 ps and port
        registers +53.4 ps at SS, SRAM bank 4 64.9 ps ahead at FF
+     - not recorded
+   * - cts-12 to cts-15
+     - final-7's placement, the tree stage alone with register clusters
+       (cts-12 square bins, cts-13 with the reset synchronizer beside its
+       pin, cts-14 clusters within 20 um, cts-15 with late branches moved
+       past delay buffers), six threads; cts-12 and cts-14 to global
+       route
+     - cts-15 +18.8 (estimate); cts-12 -38.6 (global-route estimate,
+       rst_n)
+     - not recorded
+     - +14.9 at FF (cts-15, estimate)
+     - 0 (cts-12, cts-14)
+     - not routed
+     - cts-15: 4,592 hold buffers; own clock check skew 59.0 ps, port
+       registers +16.8 ps at SS
+     - not recorded
+   * - final-9 (cts-14)
+     - ``make signoff`` from a clean checkout of 69a2474, twelve threads;
+       global route repeated cts-14's exactly; routed, then stopped
+       while writing the views
+     - +0.1 (global-route estimate)
+     - not recorded
+     - +12.6 at FF (global-route estimate)
+     - 0
+     - 0 router violations; no sign-off run
+     - 4,816 + 65 hold buffers; own clock check at global route skew
+       61.9 ps, port registers +28.8 ps at SS; routed (its extracted
+       parasitics) 57.3 ps and +28.6 ps
      - not recorded
 
 Cell counts leave out the six macros, taps and fill.

@@ -716,3 +716,107 @@ SS, 0.9 ps at FF); the clock check misses as on final-6 (skew 84.0 ps and
 ``signoff run signoff/reuss_fec.toml --release`` from the same checkout on
 three threads, gave SIGNOFF PASS with 29 classes, lock and record
 included, in 95 min; commit 8b84881 carries the tag v1.0.
+
+Register clusters (trials cts-12 to cts-15)
+===========================================
+
+A probe of final-7's placement and tree (``trials/probe_tree_geometry.tcl``)
+showed why staging group 11 spans 84 ps: its 64 registers lie from x = 2
+to 218 um, on both sides of SRAM banks 3 and 4, so the tree builder's
+leaf buffers for them wanted places over the macros and were legalized to
+the macros' edges. Five clock gates have registers spread over more than
+100 um (half-perimeter at placement: staging groups 11, 10, 5 and 4 with
+269, 146, 142 and 121 um, and ``u_update.u_entry`` group 0 with 115 um).
+The 106 ungated registers of ``clk``, most of them port registers at the
+west and east edges, shared one tree built the same way. The fix gives
+the tree builder compact sets of registers rather than editing its tree:
+before the tree is built, each such set is split into clusters by
+location, and each cluster gets a buffer at its centre on a net of its
+own, below the gate. The tree builder then builds every cluster's tree
+locally, as it does below a gate, and the tree stage delays an early
+cluster as it delays an early gate. Each trial ran the tree stage on
+final-7's placement with six threads, judged by the own clock check on
+the placement estimate and, where named, at global route (lines in
+``excerpts/skew_trials.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (own clock check at SS)
+     - Skew
+     - Port registers
+     - Worst setup slack
+     - Hold buffers
+   * - final-7's tree, estimate
+     - 67.1 ps
+     - -19.8 to +32.9 ps
+     - +3.1 ps
+     - 4,489
+   * - cts-12: square bins of 45 um, estimate / global route
+     - 55.1 / 97.1 ps
+     - -22.1 to +19.2 / -24.2 to +19.9 ps
+     - -33.1 / -38.6 ps
+     - 4,748
+   * - cts-12b: cts-12 without the ungated registers, estimate
+     - 51.8 ps
+     - -18.1 to +25.2 ps
+     - -50.1 ps
+     - 5,169
+   * - cts-13: cts-12 with the reset synchronizer beside its pin, estimate
+     - 47.7 ps
+     - -16.4 to +16.6 ps
+     - +21.0 ps
+     - 4,398
+   * - cts-14: clusters within 20 um of their first register, estimate /
+       global route
+     - 58.1 / 61.9 ps
+     - -15.2 to +28.0 / -14.6 to +28.8 ps
+     - +18.3 / +0.1 ps
+     - 4,816 + 65
+   * - cts-15: cts-14 with late branches moved past the tree builder's
+       delay buffers, estimate
+     - 59.0 ps
+     - -13.9 to +16.8 ps
+     - +18.8 ps
+     - 4,592
+
+What each step found:
+
+* The first start of cts-12 stopped in the tree stage: with the clusters,
+  nodes of gated trees fell inside the SRAM taps' window of 90 to 130 ps,
+  and the tap search, which asked only that a node carry ``clk``, would
+  have clocked a macro from behind a clock gate. Taps are now only tree
+  buffers fed from the clock port through buffers alone. Final-7's taps
+  were all ungated; sign-off's gate-level simulation would have failed
+  such a netlist.
+* cts-12's only setup miss was ``rst_n`` to the reset synchronizer's first
+  stage. That path is bounded by one period with clock latency ignored,
+  while its outside delay counts from the mean clock arrival, so each ps
+  of insertion delay comes off it; the clusters raised the mean by 24 ps.
+  Placement had left the port's input buffer and the first stage 66 um
+  from the pin (57 ps on the port net at SS). Both now move beside the pin
+  before the tree is built (cts-13: +21.0 ps).
+* At global route cts-12's skew rose to 97.1 ps: one square bin of
+  staging group 11 held flops on both sides of SRAM bank 3, and its
+  cluster tree carried 96 ps of slew, so 8 registers came at 525 to
+  536 ps against 497.6 for the rest. Clusters are now grown from their
+  first register within 20 um, so that none spans a macro (cts-14).
+* cts-14 left a cluster of west input hold flops 28.0 ps after the mean
+  (28.8 ps at global route), behind six of the tree builder's delay
+  buffers. A branch more than 12 ps after the mean now moves its clock
+  pin past those delay buffers one at a time (18 moves, 15 delay buffers
+  removed), which brought the port registers within 16.8 ps (cts-15).
+
+Run final-9 (``make signoff`` from a clean checkout of 69a2474, which
+carries cts-14's tree stage; the commit's message quotes cts-13's
+estimate) repeated cts-14 exactly at global route with twelve threads
+(skew 61.9 ps, port registers +28.8 ps, SRAM banks 64.3 to 73.2 ps ahead
+at FF, setup +0.1 ps). Its port-register margin of 1.2 ps looked too small
+to carry through routing (final-6 had lost 0.9 ps there), so final-10 was
+started on cts-15's tree stage while final-9 went on. Final-9 routed
+clean (0 router violations) and was stopped while it wrote the hand-off
+views, to give final-10 its cores; the own clock check on its routed
+database with the run's extracted parasitics read skew 57.3 ps, port
+registers -16.2 to +28.6 ps at SS, and SRAM bank 4 69.2 ps ahead at FF
+(no miss), so cts-14 alone would have met the check by 1.4 ps. Final-9
+gave no sign-off verdict.
