@@ -271,13 +271,29 @@ runs are the ``.rst`` files beside this one.
        parasitics) 57.3 ps and +28.6 ps
      - not recorded
 
+   * - final-10 (cts-15)
+     - ``make signoff`` from a clean checkout of 95d1855 beside the lock,
+       twelve threads pinned, to GDS, views, the recorded sign-off run
+       and the own checks; its make stopped once by mistake in detailed
+       routing and started again in the same checkout
+     - 0 (worst slack +15.1, sign-off)
+     - 0
+     - +9.6 at FF (sign-off); SIGNOFF PASS with 28 classes, lock
+       included; own clock check met at SS and FF
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 57,088 placed cells, 4,662 hold cells (4,592 + 70 hold buffers);
+       own clock check skew 69.4 ps, port registers +17.1 ps at SS
+     - 9,495 (sign-off)
+
 Cell counts leave out the six macros, taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``), which rewrites
-each figure's row; every row now holds run final-4e's value
-(``excerpts/signoff_final4.txt``), which final-6 and final-7 wrote again
-unchanged (``excerpts/signoff_final6.txt``, ``excerpts/signoff_final7.txt``). The earlier runs' verdicts are in
+each figure's row; every row now holds run final-10's value
+(``excerpts/signoff_final10.txt``); final-4e's values, which final-6 and
+final-7 wrote again unchanged, are in ``excerpts/signoff_final4.txt``,
+``excerpts/signoff_final6.txt`` and ``excerpts/signoff_final7.txt``. The earlier runs' verdicts are in
 ``excerpts/signoff_final2.txt``, ``excerpts/signoff_final1.txt`` and
 ``excerpts/signoff_route3.txt``. Route-1's recorded run is in
 ``excerpts/signoff_route1_recorded.txt``. Runs cts-2 and grt-1

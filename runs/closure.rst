@@ -820,3 +820,46 @@ database with the run's extracted parasitics read skew 57.3 ps, port
 registers -16.2 to +28.6 ps at SS, and SRAM bank 4 69.2 ps ahead at FF
 (no miss), so cts-14 alone would have met the check by 1.4 ps. Final-9
 gave no sign-off verdict.
+
+Run final-10
+============
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+95d1855 (cts-15's tree stage), cloned beside the lock, twelve threads
+pinned to twelve cores, build folder empty. Final-9 ran beside it until
+its detailed routing ended. Final-10's ``make`` was stopped by mistake
+nine minutes into detailed routing (a stop meant for final-9), and
+``make signoff`` was started again in the same checkout at the same
+commit: it kept synthesis to global route, whose results it had written,
+and redid detailed routing onward. Its tree stage repeated cts-15 (4,592
+hold buffers, 18 delay buffers passed, 15 removed); global route added 70
+hold buffers (own clock check there: skew 61.8 ps, port registers
+-15.4 to +17.9 ps at SS, setup +1.4 ps); detailed routing took 66 min
+with 0 violations (29.0 GB peak); the ECO stage found nothing to fix
+(setup +15.1 ps, hold +4.1 ps, no slew, load or port-buffer miss).
+
+Sign-off: **SIGNOFF PASS**, 28 classes, the lock among them (record is
+written under ``--record``, not compared): setup +15.1 ps at SS, hold
++9.6 ps at FF, +16.9 ps at SS and +17.7 ps at TT, port registers within
+17.1 ps of the mean, clock pin slew 29.0 ps at TT, worst signal slew
+268.4 ps at SS, IR drop 1.68% on VDD and 1.86% on VSS, 99.9 mW at TT,
+57,088 placed cells and 9,495 um2 of cell area
+(``excerpts/signoff_final10.txt``). Own checks: four-state simulation,
+scan shift simulation (16 chains of 868 or 869 flops, ring chain 208),
+threshold-voltage share (SLVT 5.4%), floorplan, and the clock check at
+both corners pass: skew 69.4 ps at SS and 41.2 ps at FF, port registers
+-16.0 to +17.1 ps at SS and -11.3 to +15.2 ps at FF, every SRAM at
+least 67.7 ps ahead of the mean at FF, no hold cell on an SRAM input.
+The view check gives **VIEWS PASS** on the run's own views (worst
+2.0 ps at SS, 0.9 ps at FF), and ``make signoff`` ended with status 0.
+Wall time 76 min before the stop and 137 min after it.
+
+Against final-7: setup slack fell from +30.3 to +15.1 ps, as the mean
+clock arrival at SS rose from 403.5 to 437.2 ps (the clusters add a
+level below the widest gates, and the tree builder pads the other
+branches to match); hold at FF rose from +5.7 to +9.6 ps; the census
+counts 4,662 hold cells (1,698 on scan inputs, 538 on data inputs, 2,426
+elsewhere) against 4,741, and 3,786 tree buffers against 3,569, with
+33,231 logic instances, 14,102 flops and 238 gates. The routed skew read
+7.6 ps more than the global-route estimate (61.8 ps), where final-6's
+read 2.7 ps more. The release run was not run on final-10.

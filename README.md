@@ -11,7 +11,7 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 
 ![Routed layout](runs/route.png)
 
-The routed block (run final-7, drawn by `flow/image.tcl` from its final database; the picture is byte-identical to final-4e's), cells coloured by unit: the codeword-0
+The routed block (run final-10, drawn by `flow/image.tcl` from its final database), cells coloured by unit: the codeword-0
 macros stand in the north row and the codeword-1 macros in the south
 row, with the input stage and pass 1 to the west, the syndrome unit,
 record and update in the corridor between the rows, and pass 2 and the
@@ -19,57 +19,67 @@ east port flops to the east.
 
 ## Targets and results
 
-Figures come from run final-7: `make signoff SIGNOFF_FLAGS=--record` on
-a clean checkout of commit 8b84881 (tag v1.0) with an empty build folder,
-on twelve threads pinned to twelve cores, from synthesis through the ECO
-stage, GDS, the hand-off views, the full sign-off run and the own checks
-(2 h 59 min wall time; peak 28.6 GB in detailed routing). Every stage
-repeated final-6 and final-4e: the ECO stage made the same two
-threshold-voltage swaps, and `runs/signoff.csv` came out unchanged
-(`runs/closure.rst`, `runs/excerpts/signoff_final7.txt`). Later commits
-change run records and documents only; the flow, constraints, RTL and
-scripts are 8b84881's. The SRAM has a typical-only timing view, so paths
-through it, and the SRAM share of power and IR drop, are estimates.
+Figures come from run final-10: `make signoff SIGNOFF_FLAGS=--record` on
+a clean checkout of commit 95d1855 with an empty build folder, on twelve
+threads pinned to twelve cores, from synthesis through the ECO stage,
+GDS, the hand-off views, the full sign-off run and the own checks. Its
+`make` was stopped once by mistake in detailed routing and started again
+in the same checkout, which kept the stages up to global route and redid
+detailed routing onward (76 min before the stop, 137 min after it;
+29.0 GB peak in detailed routing) (`runs/closure.rst`, section Run final-10). The
+ECO stage found nothing to fix. Later commits change run records and
+documents only; the flow, constraints, RTL and scripts are 95d1855's.
+The SRAM has a typical-only timing view, so paths through it, and the
+SRAM share of power and IR drop, are estimates.
 
-| Target | Specification | Measured (final-7) | Status |
+| Target | Specification | Measured (final-10) | Status |
 |---|---|---|---|
 | Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`, RTL) | met |
 | Latency | fixed, at most 100 enabled cycles | 85 for every beat | met |
 | Bit-exact against the model | every east output in every cycle | 24 of 24 gate-level runs pass on the final netlist | met |
 | Equivalence | final netlist equal to synthesis and RTL | equal | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 96.7% and 90% of mutants, survivors 8, 90 and 105 argued in the review table | met |
-| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +30.3 ps | met |
-| Hold | 8 ps uncertainty, SS and FF | +5.7 ps at FF, +18.1 ps at SS | met |
+| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +15.1 ps | met |
+| Hold | 8 ps uncertainty, SS and FF | +9.6 ps at FF, +16.9 ps at SS | met |
 | Utilization, outline | 52% to start, 2:3, die 34,476 um2 | 52.0% at the floorplan; die 226.800 x 152.010 um | met |
-| Cells | about 50,000 placed | 56,918 placed cells, 4,741 of them hold cells (final-2: 54,910 and 2,701) | over plan by the hold cells |
-| Clock slew | 60 ps at TT | worst 37.6 ps (sign-off) | met |
-| Port registers | within 44.45 ps of the mean (sign-off) | up to 35.3 ps at SS, 0 of 1,080 over | met |
-| Skew | 80 ps (own clock check) | 84.0 ps at SS, 76.5 ps at FF | missed at SS (own check) |
-| Port registers, SRAM clock (plan) | 30 ps from the mean; SRAM 45 ps ahead | 8 west registers 30.9 to 35.3 ps at SS; SRAM bank 4 36.5 ps ahead at FF | missed (own check) |
-| Slew, port buffers | Liberty's limits; a buffer at each port | worst 282.1 ps at SS (limit 320); every output buffered | met |
+| Cells | about 50,000 placed | 57,088 placed cells, 4,662 of them hold cells (final-7: 56,918 and 4,741) | over plan by the hold cells |
+| Clock slew | 60 ps at TT | worst 29.0 ps (sign-off) | met |
+| Port registers | within 44.45 ps of the mean (sign-off) | up to 17.1 ps at SS | met |
+| Skew | 80 ps (own clock check) | 69.4 ps at SS, 41.2 ps at FF | met |
+| Port registers, SRAM clock (plan) | 30 ps from the mean; SRAM 45 ps ahead | -16.0 to +17.1 ps at SS, -11.3 to +15.2 ps at FF; every SRAM at least 67.7 ps ahead at FF | met |
+| Slew, port buffers | Liberty's limits; a buffer at each port | worst 268.4 ps at SS (limit 320); every output buffered | met |
 | Routing, DRC, LVS | no violation; connectivity clean | router, DRC and LVS items pass | met |
-| IR drop, power | 3% a rail | VDD 1.71%, VSS 1.98%; 99.3 mW at TT on the workload | met |
+| IR drop, power | 3% a rail | VDD 1.68%, VSS 1.86%; 99.9 mW at TT on the workload | met |
 | Hand-off views | Liberty within the stated bound of flat timing | VIEWS PASS: worst 2.0 ps at SS, 0.9 ps at FF (bound 5 ps) | met |
-| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS (final-7, 28 classes with the lock; release run SIGNOFF PASS) | passed |
+| Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS (final-10, 28 classes with the lock) | passed |
 
-Sign-off's verdict on final-7 is **SIGNOFF PASS**: every item of every
+Sign-off's verdict on final-10 is **SIGNOFF PASS**: every item of every
 class passes at SS, TT and FF in both modes, with the targets and the
-locked limits unchanged, the lock compared. The release run
-(`signoff run signoff/reuss_fec.toml --release`) on the same database
-gave SIGNOFF PASS with 29 classes (`doc/release_notes.rst`). The own checks of the
-same run: the four-state simulation, the scan shift simulation, the
-threshold-voltage share, the floorplan check and the view check pass
-(VIEWS PASS on the run's own views). The own clock check misses, so the
-block is **not signed off against all its targets**: skew 84.0 ps at SS
-against the specification's 80 ps, 8 west port registers 30.9 to 35.3 ps
-from the mean against the planned 30 ps, and SRAM bank 4's clock only
-36.5 ps ahead of the mean at FF against the planned 45 ps (sign-off's
-port-register and hold checks pass, and no hold cell sits on an SRAM
-input). Three tree-stage fixes were tried (cts-9, cts-10, cts-11, the
-last as run final-8 judged at global route); each read worse and none
-was adopted (`runs/closure.rst`). The miss stands in `signoff/pending`
-with its figures and cause. Release 1.0 is tagged v1.0 on commit 8b84881,
-the commit of run final-7.
+locked limits unchanged, the lock compared. The own checks of the same
+run pass: the four-state simulation, the scan shift simulation (16
+chains of 868 or 869 flops, ring chain 208), the threshold-voltage share
+(SLVT 5.4%), the clock check at SS and FF, the floorplan check and
+the view check (VIEWS PASS on the run's own views). The clock check's earlier misses (final-7: skew 84.0 ps,
+west port registers up to 35.3 ps, SRAM bank 4 36.5 ps ahead at FF) were
+fixed in the tree stage: the registers of the five widest clock gates and
+the ungated registers go into clusters within 20 um, each on a buffer of
+its own below the gate, so that the tree builder builds their leaves
+locally; late branches move past the tree builder's delay buffers; SRAM
+taps sit only on ungated tree nodes, 65 ps ahead at FF; and the reset
+synchronizer's first stage stands beside the `rst_n` pin
+(`runs/closure.rst`, section Register clusters). The release run
+(`signoff run signoff/reuss_fec.toml --release`) was not run on
+final-10; release 1.0 (tag v1.0, commit 8b84881, run final-7) is the last
+release, and its own clock check missed.
+
+Open and noted: no sign-off item and no own check is open
+(`signoff/pending` is empty). Still to do or noted: the release run on
+final-10's database; the Liberty views' reset arcs (`rst_n`,
+`ring_rst_n`) are the writer's own and are not compared with flat timing;
+the sign-off DRC samples 74 of 368 windows; the routed skew read 7.6 ps
+more than its global-route estimate; and the tree stage's cluster
+grouping repeats the long-leaf grouping's loop (`flow/cts_prepare.tcl`,
+`flow/cts.tcl`), left as it is so that the flow stays final-10's.
 
 ## RTL freeze
 
