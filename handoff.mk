@@ -4,6 +4,7 @@ HANDOFF = $(WORK_HOME)/handoff
 HANDOFF_ODB ?= $(RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_THREADS = 4
+PYTHON_EXE ?= python3
 
 # Parasitics are extracted from the routed database. An unrouted database
 # gives no extraction, so a trial run may set HANDOFF_PARASITICS to
@@ -36,9 +37,12 @@ HANDOFF_VIEWS = \
 handoff: $(HANDOFF_VIEWS)
 
 # Layout
-$(HANDOFF)/reuss_fec.gds: $(HANDOFF_GDS)
+# The database's GDS with the flow's own layers taken out: the outline
+# moves to the kit's BOUNDARY layer and the placement blockages are dropped.
+$(HANDOFF)/reuss_fec.gds: $(HANDOFF_GDS) scripts/handoff_gds.py
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	$(PYTHON_EXE) scripts/handoff_gds.py $< $@.partial
+	mv $@.partial $@
 
 $(HANDOFF)/reuss_fec.lef: $(HANDOFF_INPUTS) | sources
 	@mkdir -p $(HANDOFF)
@@ -108,7 +112,6 @@ VIEWS ?= $(HANDOFF)
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
 VIEWS_SPEF ?= $(RESULTS)/6_final.spef
 VIEWS_CHECKS = $(WORK_HOME)/check_views
-PYTHON_EXE ?= python3
 
 CHECK_VIEW = $(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/check_views.tcl \
 	VIEWS=$(abspath $(VIEWS)) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
@@ -126,7 +129,9 @@ check-views: sources
 		test -s $(VIEWS)/$$view || { echo "FAIL $(VIEWS)/$$view is missing"; failed=1; }; \
 	done; \
 	$(CHECK_VIEW) RUN_LOG_NAME_STEM=check_views_layout VIEWS_STEP=layout || failed=1; \
-	$(PYTHON_EXE) scripts/check_views.py gds $(VIEWS)/reuss_fec.gds $(VIEWS)/reuss_fec.lef || failed=1; \
+	$(PYTHON_EXE) scripts/check_views.py gds $(VIEWS)/reuss_fec.gds $(VIEWS)/reuss_fec.lef \
+		> $(VIEWS_CHECKS)/gds.txt || failed=1; \
+	cat $(VIEWS_CHECKS)/gds.txt; \
 	for corner in slow fast; do \
 		for mode in func shift; do \
 			for side in flat model; do \
@@ -136,6 +141,29 @@ check-views: sources
 			done; \
 		done; \
 	done; \
-	$(PYTHON_EXE) scripts/check_views.py timing $(VIEWS_CHECKS) || failed=1; \
+	$(PYTHON_EXE) scripts/check_views.py timing $(VIEWS_CHECKS) > $(VIEWS_CHECKS)/timing.txt || failed=1; \
+	cat $(VIEWS_CHECKS)/timing.txt; \
 	if [ $$failed -eq 0 ]; then echo "VIEWS PASS $(VIEWS)"; else echo "VIEWS FAIL $(VIEWS)"; fi; \
 	test $$failed -eq 0
+
+# Figures of the final database for the integration notes and the run
+# record: pins, supply straps, clock arrivals, port margins, power by group,
+# current and IR drop by rail, chain lengths and the views' differences.
+# It reads the outputs of make signoff in the same build folder.
+FIGURES = $(WORK_HOME)/figures
+FIGURE_TABLE = $(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/handoff_figures.tcl \
+	NUM_CORES=$(HANDOFF_THREADS) FIGURES_ODB=$(abspath $(FINAL_ODB)) FIGURES_FOLDER=$(FIGURES)
+
+.PHONY: figures
+
+figures: sources
+	@rm -rf $(FIGURES)
+	@mkdir -p $(FIGURES)
+	$(FIGURE_TABLE) RUN_LOG_NAME_STEM=figures_layout FIGURES_STEP=layout
+	for corner in slow fast; do \
+		$(FIGURE_TABLE) RUN_LOG_NAME_STEM=figures_margins_$$corner FIGURES_STEP=margins \
+			FIGURES_CORNER=$$corner FIGURES_SPEF=$(abspath $(VIEWS_SPEF)) SIGNOFF_MODE=func || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/handoff_figures.py $(WORK_HOME) signoff/reuss_fec.limits.toml > $(FIGURES)/figures.txt.partial
+	mv $(FIGURES)/figures.txt.partial $(FIGURES)/figures.txt
+	cat $(FIGURES)/figures.txt

@@ -2,35 +2,7 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-proc kind {inst} {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} {
-        return macro
-    }
-    foreach {pattern kind} {
-        TAPCELL* physical FILLER* physical DECAP* physical PHY_EDGE* physical
-    } {
-        if {[string match $pattern $master] || [string match $pattern $name]} {
-            return $kind
-        }
-    }
-    foreach {pattern kind} {
-        hold* hold clkbuf* tree clkload* tree clock_leaf_buffer* tree sram_clock_buffer* tree
-        gate_delay_buffer* tree clock_cluster_buffer* tree delaybuf* tree input* port output* port port_buffer* port eco_port_buffer* port
-    } {
-        if {[string match $pattern $name]} {
-            return $kind
-        }
-    }
-    if {[string match SDFH* $master]} {
-        return flop
-    }
-    if {[string match ICG* $master]} {
-        return gate
-    }
-    return logic
-}
+source [file join [file dirname [info script]] cell_kinds.tcl]
 
 # The pin that a hold cell serves, past any further hold cells
 proc served_pin {inst} {

@@ -13,13 +13,37 @@ MODES = ("func", "shift")
 CLOCKS = {"clk", "ring_clk"}
 SCAN_PORTS = re.compile(r"^(scan_in|scan_out)\[\d+\]$|^ring_scan_(in|out)$")
 
-# rst_n and ring_rst_n are bounded by set_max_delay -ignore_clock_latency,
-# while the Liberty's arc counts from the clk pin with the tree inside, so
-# the two can't agree. scan_en is held by case analysis in both modes.
+# rst_n and ring_rst_n are bounded by set_max_delay -ignore_clock_latency
+# to their synchronizers and have no hold check, so their setup is compared
+# and their hold must be absent on both sides. scan_en is held by case
+# analysis in both modes.
 RESETS = {"rst_n", "ring_rst_n"}
-NOT_COMPARED = RESETS | {"scan_en"}
+NOT_COMPARED = {"scan_en"}
 
 CHECKS = ("setup rise", "setup fall", "hold rise", "hold fall")
+
+# Layers of the hand-off GDS, as the integration notes list them, with the
+# names that the kit's layer map gives them. The GDS must hold exactly
+# these: a layer outside the kit's map would reach the top's merge, and a
+# missing one means a part of the layout was lost.
+HANDOFF_LAYERS = {
+    (1, 0): "well drawing", (1, 251): "well pin", (2, 0): "fin drawing",
+    (3, 251): "P_SUB pin", (7, 0): "Gate drawing", (10, 0): "GCut drawing",
+    (11, 0): "Active drawing", (12, 0): "Nselect drawing", (13, 0): "Pselect drawing",
+    (16, 0): "LIG drawing", (17, 0): "LISD drawing", (18, 0): "V0 drawing",
+    (19, 0): "M1 drawing", (19, 251): "M1 pin", (20, 0): "M2 drawing",
+    (20, 251): "M2 pin", (21, 0): "V1 drawing", (25, 0): "V2 drawing",
+    (30, 0): "M3 drawing", (35, 0): "V3 drawing", (40, 0): "M4 drawing",
+    (40, 2): "M4 label", (40, 251): "M4 pin", (45, 0): "V4 drawing",
+    (50, 0): "M5 drawing", (50, 2): "M5 label", (50, 251): "M5 pin",
+    (55, 0): "V5 drawing", (60, 0): "M6 drawing", (60, 2): "M6 label",
+    (60, 251): "M6 pin", (65, 0): "V6 drawing", (70, 0): "M7 drawing",
+    (70, 2): "M7 label", (70, 251): "M7 pin", (75, 0): "V7 drawing",
+    (80, 0): "M8 drawing", (80, 2): "M8 label", (80, 251): "M8 pin",
+    (85, 0): "V8 drawing", (88, 0): "SDT drawing", (90, 0): "M9 drawing",
+    (90, 2): "M9 label", (90, 251): "M9 pin", (97, 0): "SLVT drawing",
+    (98, 0): "LVT drawing", (100, 0): "BOUNDARY drawing",
+}
 
 failures = 0
 
@@ -56,6 +80,18 @@ def check_gds(gds_file, lef_file):
     if len(tops) != 1 or tops[0].name != name:
         fail(f"the GDS's top cell is not exactly one cell named {name}")
         return
+    # Layers that hold shapes, against the stated list
+    layers = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if any(not cell.shapes(index).is_empty() for cell in layout.each_cell()):
+            layers.add((info.layer, info.datatype))
+    print(f"GDS layers: {len(layers)} with shapes, {len(HANDOFF_LAYERS)} stated")
+    for layer in sorted(layers - set(HANDOFF_LAYERS)):
+        fail(f"the GDS has layer {layer[0]}/{layer[1]}, which is not in the hand-off's layer list")
+    for layer in sorted(set(HANDOFF_LAYERS) - layers):
+        fail(f"the GDS has no shape on {layer[0]}/{layer[1]} ({HANDOFF_LAYERS[layer]}), which the hand-off's layer list holds")
+
     box = tops[0].dbbox()
     print(f"GDS bounding box {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}, abstract 0 0 {width} {height}")
     if max(abs(box.left), abs(box.bottom), abs(box.right - width), abs(box.top - height)) >= 0.0005:
@@ -125,7 +161,11 @@ def check_timing(folder):
                 compared += 1
                 for kind in ("setup", "hold"):
                     pair = flat_values[0:2] if kind == "setup" else flat_values[2:4]
-                    if all(math.isinf(value) for value in pair):
+                    if port in RESETS and kind == "hold":
+                        if not all(math.isinf(value) for value in flat_values[2:4] + model_values[2:4]):
+                            fail(f"{corner} {mode}: reset {port} has a hold check, flat {flat_values[2:4]}, "
+                                 f"Liberty view {model_values[2:4]}")
+                    elif all(math.isinf(value) for value in pair):
                         fail(f"{corner} {mode}: port {port} has no {kind} check in flat timing")
                 for check, flat_value, model_value in zip(CHECKS, flat_values, model_values):
                     if math.isinf(flat_value) or math.isinf(model_value):
@@ -155,10 +195,14 @@ def check_timing(folder):
                          f"worst {difference:+.1f} ps at {port} {figures}")
                 else:
                     fail(f"{corner} {mode} {key}: {port} off by {difference:+.1f} ps {figures}")
-            for port in sorted(RESETS & set(flat_ports)):
-                if port in model_ports and mode == "func":
-                    print(f"{corner} {mode}: {port} not compared, setup slack {min(flat_ports[port][1][0:2]):.1f} ps flat, "
-                          f"{min(model_ports[port][1][0:2]):.1f} ps from the Liberty view")
+            for port in sorted(RESETS):
+                if mode != "func":
+                    continue
+                if port not in flat_ports or port not in model_ports:
+                    fail(f"{corner} {mode}: reset {port} is missing from a side")
+                    continue
+                print(f"{corner} {mode}: {port} setup slack {min(flat_ports[port][1][0:2]):.1f} ps flat, "
+                      f"{min(model_ports[port][1][0:2]):.1f} ps from the Liberty view")
 
 
 def main():

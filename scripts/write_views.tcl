@@ -17,32 +17,40 @@ proc write_lines {file lines} {
 }
 
 # Setup or hold of an input port against a clock, from its paths in the
-# design, or an empty string where only set_max_delay bounds end. Setup is
-# the latest data delay plus the flop's setup less the earliest clock delay,
-# hold the latest clock delay plus the flop's hold less the earliest data
-# delay, each the worst over the port's endpoints. Both count from the clock
-# at the clk port and leave out the clock uncertainty, which the top applies
-# itself.
+# design. Setup is the latest data delay plus the flop's setup less the
+# earliest clock delay, hold the latest clock delay plus the flop's hold
+# less the earliest data delay, each the worst over the port's endpoints.
+# Both count from the clock at the clk port and leave out the clock
+# uncertainty, which the top applies itself.
+#
+# The resets rst_n and ring_rst_n end only under set_max_delay
+# -ignore_clock_latency, which bounds the data delay plus the flop's setup
+# by one period of their clock, with no clock delay on either side. Their
+# setup is therefore the latest data delay plus the flop's setup, with no
+# clock delay taken off: a top that times the arc against the period (or
+# reads the same bound) gets the block's bound. Such a port must have only
+# bounded paths, and an input with a mix of both is an error.
 proc input_check {port clock_name check edge} {
     set delay [dict get {setup max hold min} $check]
     set worst ""
-    set bounded 0
+    set kinds {}
     foreach path_end [find_timing_paths -${edge}_from $port -path_delay $delay \
             -group_path_count 10000000 -endpoint_path_count 1] {
-        if {[$path_end is_path_delay]} {
-            incr bounded
-            continue
-        }
-        if {![$path_end is_check]} {
+        if {![$path_end is_check] && ![$path_end is_path_delay]} {
             continue
         }
         if {[get_name [get_property $path_end endpoint_clock]] ne $clock_name} {
             continue
         }
+        set bounded [$path_end is_path_delay]
+        if {$bounded && $check ne "setup"} {
+            error "[get_full_name $port] has a bounded $check path, which has no arc"
+        }
+        lappend kinds [expr {$bounded ? "bounded" : "clocked"}]
         set points [get_property $path_end points]
         set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
         # The path end's methods give seconds.
-        set clock [expr {[$path_end target_clk_delay] * 1e12}]
+        set clock [expr {$bounded ? 0.0 : [$path_end target_clk_delay] * 1e12}]
         set margin [expr {[$path_end margin] * 1e12}]
         if {$check eq "setup"} {
             set value [expr {$data + $margin - $clock}]
@@ -53,8 +61,11 @@ proc input_check {port clock_name check edge} {
             set worst $value
         }
     }
-    if {$worst eq "" && !$bounded} {
+    if {$worst eq ""} {
         error "no $check path from [get_full_name $port] ($edge) to a register of $clock_name"
+    }
+    if {[llength [lsort -unique $kinds]] > 1} {
+        error "[get_full_name $port] has both bounded and clocked $check paths to $clock_name"
     }
     return $worst
 }
@@ -93,15 +104,8 @@ proc rewrite_input_checks {file} {
                 error "$file: pin $pin is not a port of the design"
             }
             set new [input_check $port $related $check $edge]
-            if {$new eq ""} {
-                # Only a set_max_delay bound reaches a register (rst_n and
-                # ring_rst_n), which has no clock delay to take; the
-                # writer's arc stays, and the view check leaves these ports out.
-                puts "$pin: $check $edge arc kept, as only a path delay bound ends there"
-            } else {
-                set line [format {%svalues("%.5f")%s} $indent $new $tail]
-                incr rewritten
-            }
+            set line [format {%svalues("%.5f")%s} $indent $new $tail]
+            incr rewritten
             set edge ""
         } elseif {$check ne "" && [regexp {_constraint\(} $line]} {
             error "$file: input $pin has a constraint table that is not scalar"
