@@ -12,21 +12,18 @@ in every cycle are given in the Reuss-FEC interface specification. These
 notes cover what the top-level team needs beyond that to place, connect
 and time the block.
 
-Each figure names the run that gave it. Run final-7 gives the
-hand-off database and views: ``make signoff`` from a clean checkout of
-commit 8b84881 (tag v1.0) on twelve threads, from synthesis through the
-post-route ECO (two flops swapped from LVT to RVT), GDS, the views, the
-sign-off run and the own checks. It repeated runs final-6 and final-4e
-stage for stage (the same hold buffers, ECO swaps, cell counts and
-sign-off figures), so figures read on final-4e's database below hold for
-final-7's. Sign-off's verdict on final-7 is SIGNOFF PASS at SS, TT and FF
-in both modes; the block's netlist is equal to the RTL, its 24 gate-level
-runs pass, and its IR drop is 1.71% on VDD and 1.98% on VSS with 99.3 mW
-at TT on the workload. The misses of the project's own checks that still
-stand are listed at the end and in ``signoff/pending``. The outline,
-pins, chains and power pins below were read from final-1, and the flow
-has placed them the same way since; the clock, port and power figures
-are final-4e's, the view figures final-7's.
+Every figure that the top uses below comes from run final-11, which is
+release 1.1:
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+483bb09 with an empty build folder on twelve threads, from synthesis
+through the post-route ECO stage, GDS, the views, the sign-off run and
+the project's own checks, followed by ``make figures`` on the same build
+folder, which reads the final database, the run's sign-off outputs and
+its checks (``runs/excerpts/figures_final11.txt``). Sign-off's verdict on
+final-11 is SIGNOFF PASS at SS, TT and FF in both modes. The block's
+netlist is equal to the RTL, its 24 gate-level runs pass, and every own
+check passes. The history of the views, at the end, names the runs of
+its own trials.
 
 Outline and pins
 ================
@@ -34,9 +31,8 @@ Outline and pins
 The block is a rectangle of 226.800 by 152.010 um with its origin at the
 lower left corner. This outline was frozen with the RTL. The core is
 inset by 1.080 um on every side, which leaves 224.640 by 149.850 um.
-Pin positions below are read from the placed database of final-1. Pins
-are fixed from placement on, so the routed database has them at the
-same places.
+Pin positions below are the centres of the pin shapes in final-11's
+final database.
 
 All signal pins sit on the die edge and reach 0.5 um into the block.
 M4 and M5 pins are 24 nm wide, M6 and M7 pins 32 nm.
@@ -47,7 +43,7 @@ M4 and M5 pins are 24 nm wide, M6 and M7 pins 32 nm.
    * - Pins
      - Edge
      - Layers
-     - Position (final-1)
+     - Position
    * - ``west_llr[0]`` to ``west_llr[383]`` (codeword 0)
      - west
      - M4, M6 in turn
@@ -124,18 +120,38 @@ Clocks and port budgets
 
 Every budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin, and that arrival depends on the edge
-at the pin. With the BUFx2 driver that the constraints put on
-the pin it is 403.5 ps at SS and 227.4 ps at FF (sign-off run of
-final-4e). With an ideal edge at the pin, which is how the Liberty views
-count, it is 343.9 ps at SS and 205.3 ps at FF (``make check-views`` on
-final-4e's views). For ``ring_clk`` the same figures are 160.8 and
-89.0 ps with the driver, and 121.4 and 73.5 ps with an ideal edge. A slow edge at
-the clock pin therefore delays every register, so the top should drive
-``clk`` with a strong buffer close to the pin.
+at the pin. The table gives final-11's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, BUFx2 driver
+     - SS, ideal edge
+     - FF, BUFx2 driver
+     - FF, ideal edge
+   * - ``clk``
+     - 437.2 ps
+     - 395.1 ps
+     - 249.0 ps
+     - 233.7 ps
+   * - ``ring_clk``
+     - 160.5 ps
+     - 121.4 ps
+     - 88.9 ps
+     - 73.5 ps
+
+The driver's figures are read with the block's constraints as sign-off
+reads them, and the ideal edge's are the view check's flat timing, which
+is how the Liberty views count. A slow edge at the clock pin delays every
+register, so the top should drive ``clk`` with a strong buffer close to
+the pin. The tree's insertion delay rose with release 1.1 (403.5 ps at
+SS with the driver in release 1.0), because the registers of the widest
+clock gates now hang on buffers of their own.
 
 As an example, at SS with an ideal edge the DSP's data must reach
 ``west_llr`` no later than 320 ps after the mean register arrival, that
-is 664 ps after the edge at the ``clk`` pin. In the same terms
+is 715 ps after the edge at the ``clk`` pin. In the same terms
 ``east_data`` is valid 440 ps before the next mean arrival, and the
 channel and the KP4 decoder get those 440 ps.
 
@@ -143,10 +159,9 @@ All inputs are constrained with a BUFx2_ASAP7_75t_R driver and all
 outputs with a 10 fF load. The uncertainty is 27 ps for setup and 8 ps
 for hold, and cells and nets take 5% early and late derates. The margin
 columns give the worst slack left inside each budget in ``func``, from
-flat timing of final-4e's final database and SPEF at each corner, with
-the block's constraints, without drivers and with ports counted from the
-mean arrival (an OpenROAD session of its own that reads each port's
-worst slack; it is not one of the project's scripts).
+flat timing of final-11's final database and SPEF at each corner with
+the block's constraints as sign-off reads them, drivers included and
+port delays counted from the mean arrival (``make figures``).
 
 .. list-table::
    :header-rows: 1
@@ -161,52 +176,52 @@ worst slack; it is not one of the project's scripts).
      - clk
      - input 320 / 0 ps
      - input 4 / 0 ns
-     - 123 / 39 ps
-     - 344 / 13 ps
+     - 81 / 49 ps
+     - 316 / 14 ps
    * - ``east_data``, ``east_flag``, ``east_valid``
      - clk
      - output 440 / 0 ps
      - output 4 / 0 ns
-     - 93 / 85 ps
-     - 249 / 40 ps
+     - 127 / 88 ps
+     - 270 / 41 ps
    * - ``scan_in``
      - clk
      - input 320 / 0 ps
      - input 4 / 0 ns
-     - 221 / 54 ps
-     - 386 / 6 ps
+     - 194 / 62 ps
+     - 378 / 21 ps
    * - ``scan_out``
      - clk
      - output 440 / 0 ps
      - output 4 / 0 ns
-     - 200 / 99 ps
-     - 310 / 47 ps
+     - 179 / 106 ps
+     - 300 / 49 ps
    * - ``ring_in_data``, ``ring_in_valid``, ``ring_scan_in``
      - ring_clk
      - input 4 / 0 ns
      - input 4 / 0 ns
-     - 5,635 / 55 ps
-     - 5,804 / 18 ps
+     - 5,611 / 59 ps
+     - 5,794 / 20 ps
    * - ``ring_out_data``, ``ring_out_valid``, ``ring_scan_out``
      - ring_clk
      - output 4 / 0 ns
      - output 4 / 0 ns
      - 5,799 / 90 ps
-     - 5,884 / 43 ps
+     - 5,883 / 44 ps
    * - ``rst_n``
      - none
      - at most 889 ps to its synchronizer, input delay of 320 ps
        included, no hold check
      - at most 10 ns
-     -
-     -
+     - 27 ps / none
+     - 266 ps / none
    * - ``ring_rst_n``
      - none
      - at most 10 ns to its synchronizer, input delay of 4 ns
        included, no hold check
      - at most 10 ns
-     -
-     -
+     - 5,767 ps / none
+     - 5,874 ps / none
    * - ``scan_en``
      - none
      - held at 0
@@ -214,10 +229,16 @@ worst slack; it is not one of the project's scripts).
      -
      -
 
-The hold margins at FF are small (16 to 48 ps). The earliest data from
+The hold margins at FF are small (14 to 49 ps). The earliest data from
 the DSP and from the ring neighbour must therefore change no earlier
 than the block's mean register arrival, as the minimum delay of 0
 states.
+
+The ``rst_n`` bound ignores clock latency, while its input delay counts
+from the mean register arrival like every other input, so the 437 ps of
+insertion delay at SS come out of the reset's 889 ps and leave 27 ps.
+In the top's own terms the reset must reach the pin within 845 ps of
+the clock edge at the ``clk`` pin at SS, the Liberty arc below.
 
 ``scan_en`` is static in each mode. It must settle at every scan flop
 and clock gate within one 10 ns shift period of a change, and the flow
@@ -310,7 +331,7 @@ open.
    * - Chains
      - Ports
      - Clock
-     - Length (final-1, final-4e)
+     - Length
    * - 0 to 15
      - ``scan_in[i]`` to ``scan_out[i]``
      - clk
@@ -328,14 +349,14 @@ the west half of a strip are taken from north to south and those in the
 east half from south to north, so a chain starts and ends near the north
 edge. Each chain starts at its ``scan_in`` pin, through hold delay cells
 or a buffer, at the SI pin of a scan flop of its own domain, and ends at
-the QN output of a scan flop, which also drives functional logic. In
-final-4e every output pin, each ``scan_out`` and ``ring_scan_out``
-included, hangs on a net that holds only its own driver, so a load on a
-scan output slows no functional logic. No chain
+the QN output of a scan flop, which also drives functional logic. The
+flow puts a buffer at every output pin, each ``scan_out`` and
+``ring_scan_out`` included, so a load on a scan output slows no
+functional logic. No chain
 ends on the first stage of a synchronizer, which is always followed by
 its own second stage, and the ring chain ends on a register of the
-counter snapshot. Chain lengths were read from the final database of
-final-1 and are the same in final-4e (scan shift simulation).
+counter snapshot. The chain lengths are those of final-11's scan shift
+simulation on its final database.
 The kit's scan flop (SDFH) has only an inverted output, so each flop
 inverts. A chain of odd length returns its input inverted, so chain 2
 shows a pattern inverted after 869 shifts and chain 0 shows it as sent
@@ -345,29 +366,67 @@ Power
 =====
 
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a
-pitch of 21.6 um for each net and running the full height. In final-1,
-whose grid the later runs keep, VDD has 10 straps, whose left edges run from x = 9.28 um to
-x = 203.68 um, and VSS has 11, from x = 5.68 um to x = 221.68 um. The M8 straps below them run the full width and are pins
-as well (7 per net, VDD from y = 4.7 um and VSS from y = 2.5 um). The top
-connects to the M9 straps.
+pitch of 21.6 um for each net and running the full height. VDD has 10
+straps, whose left edges run from x = 9.28 um to x = 203.68 um, and VSS
+has 11, from x = 5.68 um to x = 221.68 um. The M8 straps below them run
+the full width and are pins as well (7 per net, VDD from y = 4.7 um and
+VSS from y = 2.5 um). The top connects to the M9 straps.
 
-On the bench's workload at TT the block draws 99.3 mW, which is 142 mA
-on each rail at 0.7 V. Of that, 37.9 mW is in the six SRAMs (sign-off
-run of final-4e). Each SRAM was taken at 6.3 mW (3.3 mW from its Liberty view plus 3 mW), against
-the specification's 3 mW, so the SRAM share of power and IR drop is an
-estimate.
+On the bench's workload at TT the block draws 99.9 mW, which is
+142.7 mA on each rail at 0.7 V. The table splits it by the cell
+census's groups (sign-off's power of each instance).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - SRAM, from its Liberty view
+     - 6
+     - 19.96
+   * - SRAM, added by the limits (3 mW a macro)
+     -
+     - 18.00
+   * - Flops
+     - 14,102
+     - 27.92
+   * - Clock tree buffers
+     - 2,345
+     - 17.21
+   * - Tree builder's dummy loads
+     - 1,441
+     - 1.58
+   * - Other logic
+     - 33,231
+     - 13.23
+   * - Hold cells
+     - 4,662
+     - 0.98
+   * - Port buffers
+     - 1,069
+     - 0.53
+   * - Clock gates
+     - 238
+     - 0.47
+   * - Total
+     -
+     - 99.88
+
+Each SRAM is taken at 6.3 mW against the specification's 3 mW, so the
+SRAM share of power and IR drop is an estimate.
 
 Static IR drop inside the block, fed at every M9 pin shape with ideal
-supplies, is 1.71% on VDD (12.0 mV) and 1.98% on VSS (13.9 mV) at
-0.7 V (sign-off run of final-4e). The top's own drop to the block's M9
-pins adds to it, so the top has about 1% of each rail left for its share
-of the chip's IR budget.
+supplies, is 1.68% on VDD (11.7 mV) and 1.86% on VSS (13.0 mV) at
+0.7 V. The top's own drop to the block's M9 pins adds to it, so the top
+has about 1% of each rail left for its share of the chip's IR budget.
 
 Views
 =====
 
 ``make handoff`` writes the views from the final database, and the set
-now in use comes from final-4e.
+of release 1.1 comes from final-11. The release notes list their
+checksums.
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +436,11 @@ now in use comes from final-4e.
      - Corners and modes
      - Leaves out
    * - ``reuss_fec.gds``
-     - layout, merged with the kit's cell layouts
+     - layout, merged with the kit's cell layouts, on the kit's layers
+       only (listed below)
      - none
-     - the SRAM layouts (the kit's fakeram macros have none)
+     - the SRAM layouts (the kit's fakeram macros have none); the flow's
+       placement blockages
    * - ``reuss_fec.lef``
      - abstract with signal and supply pins, M1 to M7 obstructed
      - none
@@ -399,8 +460,8 @@ now in use comes from final-4e.
      - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), ``func``; for
        ``read_liberty -max``
      - driving cells; the clock uncertainty; the slew dependence of the
-       input checks (scalar); the reset ports' bounds (the writer's
-       arcs, not compared); any ``scan_en`` arc
+       input checks (scalar); hold arcs on the reset ports; any
+       ``scan_en`` arc
    * - ``reuss_fec_ss_early.lib``, ``reuss_fec_ff_early.lib``
      - early timing model: the same cell, with the output arcs from the
        earliest paths
@@ -421,6 +482,44 @@ uncertainty is not in the arcs, and the top applies its own. The output
 tables are indexed by the whole capacitance of the output net, the
 pin's own (the block's wire to it) included, as Liberty counts it.
 
+The reset ports ``rst_n`` and ``ring_rst_n`` carry a setup arc only. Its
+value is the latest data delay to the synchronizer's first stage plus
+that flop's setup, with no clock delay taken off, because the block's
+bound ignores clock latency. A top that times the arc against the
+clock period therefore applies the block's bound: at SS ``rst_n`` reads
+43.9 ps, so the reset must arrive within 845 ps of the edge at the
+``clk`` pin. The block's internal insertion delay gives no credit here.
+
+The GDS holds the flow's layout with two changes, made by
+``scripts/handoff_gds.py``. The flow's die outline moves from layer
+235/0 to the kit's BOUNDARY layer (100/0) in the top cell, and the
+placement blockages on layer 31/0, which only steered the placer, are
+dropped. Neither layer is in the kit's layer map. The GDS that sign-off
+reads is the database's own. The hand-off GDS has shapes on exactly
+these layers, named as in the kit's layer map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Names
+   * - 1/0, 1/251, 2/0, 3/251
+     - well drawing and pin, fin drawing, P_SUB pin
+   * - 7/0, 10/0, 11/0, 12/0, 13/0
+     - Gate, GCut, Active, Nselect and Pselect drawing
+   * - 16/0, 17/0, 18/0
+     - LIG, LISD and V0 drawing
+   * - 19/0, 19/251, 20/0, 20/251
+     - M1 and M2 drawing and pin
+   * - 21/0, 25/0, 35/0, 45/0, 55/0, 65/0, 75/0, 85/0
+     - V1 to V8 drawing
+   * - 30/0
+     - M3 drawing
+   * - 40/0, 50/0, 60/0, 70/0, 80/0, 90/0 with datatypes 2 and 251
+     - M4 to M9 drawing, label and pin
+   * - 88/0, 97/0, 98/0, 100/0
+     - SDT, SLVT, LVT and BOUNDARY drawing
+
 The SRAM has a typical-only timing view, which the block's constraints
 derate by 10% on both sides. No path from a port to a port register
 passes an SRAM, so the port arcs do not rest on that view, but every
@@ -439,8 +538,9 @@ FAIL line on any of these:
   pin differs from the database or lies off its side, layer or half of
   the edge in the pin plan above, M1 to M7 are not obstructed over the
   outline, or M8 or M9 are;
-* the GDS has not exactly one top cell of the abstract's name, or its
-  bounding box differs from the abstract's outline;
+* the GDS has not exactly one top cell of the abstract's name, its
+  bounding box differs from the abstract's outline, or its layers
+  differ from the list above (a layer more or a layer missing);
 * a Liberty view's operating point differs from the kit's libraries of
   its corner;
 * at SS or FF, the slack of any port from the Liberty view differs from
@@ -455,16 +555,14 @@ above. Both read the block's own constraints, without driving cells and
 with every port delay counted from the clock pin, so that the two
 sessions see the same environment. Setup and hold, rising and falling,
 are compared at every port in ``func`` and at the scan ports in
-``shift``. The reset ports are not compared because their bounds
-ignore clock latency, which a Liberty arc cannot express, and
-``scan_en`` is held constant.
+``shift``, ``rst_n`` and ``ring_rst_n`` included, whose hold must be
+absent on both sides. ``scan_en`` is held constant and is not compared.
 
-The check ends with VIEWS PASS or VIEWS FAIL. On run final-7's own views
+The check ends with VIEWS PASS or VIEWS FAIL. On run final-11's own views
 it passes, with the largest difference 2.0 ps at SS (``east_data[140]``)
-and 0.9 ps at FF (``east_data[229]``; ``runs/excerpts/signoff_final7.txt``);
-those are the views whose checksums the release notes list. Run final-6
-had written its views before the last correction below and failed by up
-to 14.4 ps (``scan_out[10]`` at FF).
+and 0.9 ps at FF (``east_data[229]``), and both resets equal to flat
+timing (``runs/excerpts/figures_final11.txt``). Those are the views whose
+checksums the release notes list.
 
 How the views came to agree
 ---------------------------
@@ -506,10 +604,14 @@ Between the tables' loads a
 Liberty view can only follow this linearly, so a top whose load on an
 output differs from the block's 10 fF budget may see a few picoseconds
 more difference than the check, which reads the budget's load only.
-The ``rst_n`` and ``ring_rst_n`` arcs are the writer's own and read
-360 ps more setup slack than the flat bound at SS: the top constrains
-these asynchronous resets to their synchronizers from the netlist, not
-from the Liberty views.
+Release 1.0's ``rst_n`` and ``ring_rst_n`` arcs were the writer's own.
+The writer took the clock's insertion delay off them as for a clocked
+input, which the resets' bound does not allow, so on final-10's views
+``rst_n`` read 910.3 ps of setup slack at SS against 525.1 ps flat. The
+view writer now takes the reset arcs from their bounded paths, and the
+check compares them. On final-10's database the rewritten views read
+525.1 ps, and the check fails on the old ones with 385.3 ps at SS and
+227.4 ps at FF (``runs/excerpts/views_resets_layers_final10.txt``).
 
 The check was seen to fail on bad inputs. With ``west_llr[0]`` moved to
 the east edge in the abstract, it reported the pin against the
@@ -519,7 +621,10 @@ it reported the operating point (0.63 V and 100 C against the kit's
 +318.4 ps of hold at ``east_valid``. With each early view replaced by
 its late view, it reported hold at every output group and nothing
 else, up to +179.0 ps at ``east_valid`` at SS
-(``runs/excerpts/views_trial_final4e.txt``).
+(``runs/excerpts/views_trial_final4e.txt``). Given final-10's
+hand-off GDS, which still held the flow's layers 31/0 and 235/0, the
+layer check reported both and nothing else
+(``runs/excerpts/views_resets_layers_final10.txt``).
 
 Open items
 ==========
@@ -528,27 +633,13 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Figure (final-7)
+     - Figure (final-11)
      - What it means for the top
-   * - Own clock check
-     - skew 84.0 ps at SS against the 80 ps target (76.5 ps at FF); 8
-       west port registers up to 35.3 ps from the mean at SS against the
-       plan's 30 ps (sign-off's 44.45 ps passes); SRAM bank 4's clock
-       36.5 ps ahead of the mean at FF against the plan's 45 ps
-       (sign-off's hold passes, no hold cell on an SRAM input)
-     - the west input margins above already count these registers; the
-       SRAM figure is internal to the block
-   * - GDS layer 31/0
-     - final-1: the bounding box matches the abstract, and layer 31/0
-       lies inside the core (x = 49.516 to 177.266 um); not read again
-       on later GDS
-     - the flow's placement blockages around the macro rows stand in
-       the GDS on layer 31/0, which is no layer of the kit; strip that
-       layer before merging
    * - SRAM power and timing
      - 6.3 mW a macro in power and IR drop; typical-only timing
      - internal figures through the SRAMs are estimates
-   * - Reset arcs in the Liberty views
-     - ``rst_n`` and ``ring_rst_n`` arcs are the writer's own, 360 ps
-       optimistic at SS, not compared
-     - time the resets to their synchronizers from the netlist
+   * - ``rst_n`` budget
+     - 27 ps of the 889 ps bound left at SS with the driver, since the
+       input delay counts from the mean register arrival
+     - the reset must reach the pin within 845 ps of the ``clk`` edge
+       at the pin at SS

@@ -1,11 +1,113 @@
-=============================
-Reuss-FEC release notes, 1.0
-=============================
+=========================
+Reuss-FEC release notes
+=========================
+
+Release 1.1
+===========
 
 Status
-======
+------
 
-Release 1.0 is commit 8b84881, tagged v1.0. Run final-7, ``make signoff
+Release 1.1 is commit 483bb09, with the RTL, constraints and flow of
+commit 95d1855 (run final-10) and a new hand-off. Run final-11,
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 483bb09
+beside the lock, with an empty build folder on twelve threads pinned to
+twelve cores and without a stop, took 3 h 24 min wall with a peak of
+28.1 GB resident in its largest process. It gave **SIGNOFF PASS** at SS, TT and FF in
+both modes with 28 classes, the lock among them, and every own check
+passed. ``runs/signoff.csv`` is unchanged, and the own checks, the
+census and the view check repeat final-10's figures, so the block is
+final-10's: its final database is byte-identical. The release run, ``signoff run
+signoff/reuss_fec.toml --release`` on final-11's database from the same
+checkout, gave **SIGNOFF PASS** with 29 classes, the lock and the record
+among them (23 min on twelve threads) (``runs/excerpts/signoff_final11.txt``).
+
+Changes against 1.0
+-------------------
+
+* The tree stage puts the registers of the widest clock gates and the
+  ungated registers into clusters within 20 um, each on a buffer of its
+  own, moves late branches past the tree builder's delay buffers, and
+  taps the SRAMs' clocks only from ungated tree nodes. The own clock
+  check now passes (skew 69.4 ps at SS against 84.0 in 1.0, port
+  registers within 17.1 ps of the mean, every SRAM at least 67.7 ps
+  ahead at FF). Setup slack fell from +30.3 to +15.1 ps, and the mean
+  clock arrival at SS with the BUFx2 driver rose from 403.5 to 437.2 ps.
+* The ``rst_n`` and ``ring_rst_n`` setup arcs of the Liberty views are
+  taken from the resets' own paths under their bound, and the view check
+  compares them. 1.0's arcs were up to 385 ps optimistic at SS.
+* The hand-off GDS holds the kit's layers only. The flow's placement
+  blockages (31/0) are dropped and its outline moves from 235/0 to the
+  kit's BOUNDARY layer, and the view check holds the layers to the list
+  in the integration notes.
+* ``make figures`` gives every figure of the integration notes from the
+  release run's own build folder, power by group included.
+
+Views
+-----
+
+The views are final-11's, written by ``make handoff`` from its final
+database and checked by ``make check-views`` in the same run (VIEWS
+PASS: worst 2.0 ps at SS, 0.9 ps at FF, both resets equal to flat
+timing, the GDS on its 47 stated layers). The checksums are the output of ``sha256sum`` on
+that folder, copied here.
+
+::
+
+    b1b1149956110d42762d4122ae4e0bed94d749c69dad8ec3939823e789aa74c8  reuss_fec.gds
+    cebc63fe103e36cbefbcd53687af5b8b08e02aa9c3e6b122662ab613b3faef7b  reuss_fec.lef
+    9834942f8bb9e4bb09f10e566a1157c69fe6dc356990d25d1d3ac16b8a98f88e  reuss_fec.v
+    150e33db791c2a24ba5867f3f7f1c2b1e5f277644bafbde006039310d7cffcd2  reuss_fec_ff.lib
+    042411ed2a97a59aa00c5129d279ea54d70673b056f59550fefef937cbae4fff  reuss_fec_ff.spef
+    7edbc3bc72ca63c9197817be481a96ba2bfc6e722b31055ea4cbd11eded49af8  reuss_fec_ff_early.lib
+    4d464dafeaf3e867abf675f5b971a0de2d19918e2fc8b26b7b0b3dac8f1bb06d  reuss_fec_func.sdc
+    67258ae96460b891ae214531e0dd3a99fd9cb496e44e4661a45016ba03f80aae  reuss_fec_shift.sdc
+    b68d656fcf39eb95e99a3b79591cf946334e7cf3fbd6117bcbbc3a1f8670f4f6  reuss_fec_ss.lib
+    042411ed2a97a59aa00c5129d279ea54d70673b056f59550fefef937cbae4fff  reuss_fec_ss.spef
+    77948026dac102b12b0ad2e797af4424c2f9927118c790ce65619596ee7d6a2e  reuss_fec_ss_early.lib
+
+The SS and FF SPEF are one file, because the extraction rules give one
+set of parasitics, which each corner reads with its own libraries. What
+each view leaves out is listed in the Reuss-FEC integration notes,
+section Views.
+
+Pending rows
+------------
+
+``signoff/pending`` is empty. No sign-off class and no own check is
+pending.
+
+Known weaknesses
+----------------
+
+* The SRAM's timing view is typical only, and its power is what its
+  Liberty and the locked macro power state (6.3 mW a macro against the
+  specification's 3 mW).
+* 4,662 of the 57,088 placed cells (8.2%) are hold cells, against a plan
+  of about 50,000 cells.
+* Setup slack at SS is +15.1 ps, half of 1.0's, because the tree's
+  insertion delay grew and the 5% derate falls on more separate clock
+  path.
+* The ``rst_n`` budget leaves 27 ps at SS, since its input delay counts
+  from the mean register arrival while its bound ignores clock latency.
+* Outputs' flat timing does not change smoothly with load at small
+  loads (``scan_out[10]``), so a top far from the 10 fF budget may see a
+  few picoseconds more than the view check reads.
+* The post-route ECO stage mends misses by threshold-voltage swaps only;
+  its cell repair is not the default and has not been seen through.
+* The DRC deck ran on 74 of the die's 368 windows, as the tool samples.
+* Three mutant survivors (8, 90, 105) are argued in the design review
+  table, not killed.
+
+Release 1.0
+===========
+
+
+Status
+------
+
+Release 1.0 is commit 8b84881. Its tag, v1.0, was made in a working
+copy and never reached the repository, so the commit names the release. Run final-7, ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout of that commit beside the
 lock, with an empty build folder on twelve threads (2 h 59 min, 28.6 GB),
 gave **SIGNOFF PASS** at SS, TT and FF in both modes with 28 classes, the
@@ -24,7 +126,7 @@ bank 4's clock 36.5 ps ahead of the mean at FF against the plan's 45 ps.
 The block is signed off by sign-off, and not against every own target.
 
 Views
-=====
+-----
 
 The views below are run final-7's, written by ``make handoff`` from its
 final database and checked by ``make check-views`` in the same run (VIEWS
@@ -58,7 +160,7 @@ What each view leaves out is listed in the Reuss-FEC integration notes,
 section "Views".
 
 Pending rows
-============
+------------
 
 No sign-off class is pending. ``signoff/pending`` holds one row, the
 project's own clock check, with final-7's figures (above), its cause (LLR
@@ -68,7 +170,7 @@ slew) and the three tree-stage fixes tried (cts-9, cts-10, cts-11), none
 adopted (``runs/closure.rst``).
 
 Known weaknesses
-================
+----------------
 
 * Outputs' flat timing does not change smoothly with load at small
   loads (scan_out[10]), so a top far from the 10 fF budget may see a

@@ -4,7 +4,7 @@ Reuss-FEC runs
 
 One row for each flow run that decided something. Slack and area are at
 the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF
-with 8 ps. Runs use eight threads, except final-3 to final-10, which use
+with 8 ps. Runs use eight threads, except final-3 to final-11, which use
 twelve, and cts-9 and cts-10 (its global route too), which use three, and cts-12 to cts-15, which use six. Records of the
 runs are the ``.rst`` files beside this one.
 
@@ -285,13 +285,28 @@ runs are the ``.rst`` files beside this one.
      - 57,088 placed cells, 4,662 hold cells (4,592 + 70 hold buffers);
        own clock check skew 69.4 ps, port registers +17.1 ps at SS
      - 9,495 (sign-off)
+   * - final-11 (release 1.1)
+     - ``make signoff`` from a clean checkout of 483bb09 beside the lock,
+       twelve threads pinned, without a stop, then ``make figures`` and
+       the release run on its database
+     - 0 (worst slack +15.1, sign-off)
+     - 0
+     - +9.6 at FF (sign-off); SIGNOFF PASS with 28 classes, lock
+       included; every own check passes, VIEWS PASS with the resets
+       compared
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 57,088 placed cells, 4,662 hold cells; the same figures as
+       final-10
+     - 9,495 (sign-off)
 
 Cell counts leave out the six macros, taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``), which rewrites
 each figure's row; every row now holds run final-10's value
-(``excerpts/signoff_final10.txt``); final-4e's values, which final-6 and
+(``excerpts/signoff_final10.txt``), which final-11 wrote again unchanged
+(``excerpts/signoff_final11.txt``); final-4e's values, which final-6 and
 final-7 wrote again unchanged, are in ``excerpts/signoff_final4.txt``,
 ``excerpts/signoff_final6.txt`` and ``excerpts/signoff_final7.txt``. The earlier runs' verdicts are in
 ``excerpts/signoff_final2.txt``, ``excerpts/signoff_final1.txt`` and
@@ -347,5 +362,25 @@ fail once on a bad input.
      - a LEF with ``west_llr[0]`` moved to the east edge, and the SS
        Liberty given as the FF one (0.63 V, 100 C): both fail; each
        early view replaced by its late view: every output hold group
-       fails (+179.0 ps at ``east_valid``)
+       fails (+179.0 ps at ``east_valid``); final-10's views with the
+       writer's own reset arcs: ``rst_n`` and ``ring_rst_n`` fail at SS
+       and FF (+385.3 ps at SS); final-10's GDS with the flow's layers
+       31/0 and 235/0: both reported
+   * - ``scripts/handoff_figures.tcl``, ``scripts/handoff_figures.py``
+     - on final-10's build folder: the figures of the integration notes,
+       power by group adding up to sign-off's 99.88 mW
+     - an instance of the power listing missing from the database (the
+       first version compared escaped names): stops with an error
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ea56665 and is unchanged since. After this
+point an RTL change needs a reason from a report, a review or a failing
+test. The frozen netlist has 17,493 um2 of cells and macros at the
+floorplan (scan flops included), so 52% utilization at 2:3 gives a core
+of 224.640 x 149.850 um (33,662 um2, 149.850 being the nearest row to
+2:3) and, with four rows of margin, a die of 226.800 x 152.010 um
+(die_area_um2 34,476). The flow uses this outline from commit f91cb10
+on; runs up to route-3 used the earlier core of 222.264 x 148.230 um.
 

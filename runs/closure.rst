@@ -863,3 +863,44 @@ elsewhere) against 4,741, and 3,786 tree buffers against 3,569, with
 33,231 logic instances, 14,102 flops and 238 gates. The routed skew read
 7.6 ps more than the global-route estimate (61.8 ps), where final-6's
 read 2.7 ps more. The release run was not run on final-10.
+
+Release 1.1 (run final-11)
+==========================
+
+Commit 483bb09 keeps the RTL, constraints and flow of 95d1855 and changes
+the hand-off: the reset inputs' arcs come from their bounded paths, the
+view check compares them, the hand-off GDS drops the flow's layers 31/0
+and 235/0, and ``make figures`` reads the figures of the integration
+notes off the run. Trials on final-10's database showed the view check
+failing on the old reset arcs (+385.3 ps at SS, +227.4 ps at FF) and on
+the GDS with the flow's layers, and passing on the new ones
+(``excerpts/views_resets_layers_final10.txt``).
+
+Final-11 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+of 483bb09 beside the lock, build folder empty, twelve threads pinned to
+twelve cores, without a stop: 3 h 24 min wall, with 28.1 GB of resident
+memory at the peak in its largest process (``/usr/bin/time``). For about
+an hour during the tree stage and sign-off, three of its twelve cores
+were shared with a CI run and a tree-stage trial, which lengthened the
+wall time and changed no result. Sign-off: **SIGNOFF PASS** with 28
+classes, the lock among them, and ``runs/signoff.csv`` is unchanged, so
+every recorded figure equals final-10's. The own checks pass with
+final-10's figures: the clock check (skew 69.4 ps at SS and 41.2 ps at
+FF), the four-state and scan shift simulations, the SLVT share, the
+floorplan check, the census (57,088 placed cells, 4,662 hold cells) and
+the view check, which now compares both resets (525.1 ps flat and from
+the SS view for ``rst_n``) and reads the GDS's 47 layers
+(``excerpts/signoff_final11.txt``). The netlist, LEF and SPEF views
+equal final-10's apart from the SPEF's date line, and the layout picture
+drawn from final-11's database is byte-identical to final-10's.
+
+``make figures`` on the same build folder gave the integration notes'
+figures (``excerpts/figures_final11.txt``). They include the power by
+group that the power recovery work starts from, and they add up to
+sign-off's 99.88 mW.
+
+The release run, ``signoff run signoff/reuss_fec.toml --release --out
+build/signoff_release -j 12`` on final-11's database from the same
+checkout, gave **SIGNOFF PASS** with 29 classes, the lock and the record
+among them, in 23 min (``excerpts/signoff_final11.txt``). The release
+notes list the views' checksums from this run.
