@@ -108,6 +108,18 @@ CENSUS_ODB ?= $(RESULTS)/6_final.odb
 census:
 	DATABASE=$(CENSUS_ODB) openroad -exit -no_init scripts/cell_census.tcl
 
+# Power at TT on the bench's workload of a built database, with the activity
+# of an earlier sign-off run, on the flow's estimate or on POWER_SPEF; the
+# SRAMs' locked power comes on top
+POWER_ODB ?= $(RESULTS)/4_cts.odb
+POWER_SIGNOFF ?= $(BUILD)/signoff
+
+.PHONY: workload-power
+
+workload-power: sources
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/workload_power.tcl RUN_LOG_NAME_STEM=workload_power \
+		POWER_ODB=$(abspath $(POWER_ODB)) POWER_SIGNOFF=$(abspath $(POWER_SIGNOFF))
+
 # Whole flow to GDS and the hand-off views, then the full sign-off run and
 # the own checks. Every step runs even after a miss, and the target fails if
 # any of them failed; the run's misses stand in signoff/pending.

@@ -5,7 +5,8 @@ Reuss-FEC runs
 One row for each flow run that decided something. Slack and area are at
 the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF
 with 8 ps. Runs use eight threads, except final-3 to final-11, which use
-twelve, and cts-9 and cts-10 (its global route too), which use three, and cts-12 to cts-15, which use six. Records of the
+twelve, and cts-9 and cts-10 (its global route too), which use three, and cts-12 to cts-15, which use six, and power-1 and power-2, which use
+three, and power-3 and power-4, which use eleven. Records of the
 runs are the ``.rst`` files beside this one.
 
 .. list-table::
@@ -299,6 +300,37 @@ runs are the ``.rst`` files beside this one.
      - 57,088 placed cells, 4,662 hold cells; the same figures as
        final-10
      - 9,495 (sign-off)
+
+   * - power-1
+     - tree stage and global route on final-10's placement: clusters for
+       every gate, no dummy loads (``power.rst``)
+     - 0 (worst slack +22.8, estimate)
+     - 0
+     - -103.9 at SS at ``ring_out_valid`` (ring clusters delayed against
+       clk's mean)
+     - 0
+     - not routed
+     - 4,429 hold cells; 94.5 mW at TT on the workload (estimate)
+     - not recorded
+   * - power-2
+     - as power-1 with the ring fix, the buffers below 232 gates removed
+     - 0 (worst slack +8.8, estimate)
+     - 0
+     - +15.0 at FF
+     - 0
+     - not routed
+     - 4,371 hold cells; 91.5 mW; clock check misses (skew 86.3 ps, a
+       port register +58.6 ps at SS)
+     - not recorded
+   * - power-4
+     - as power-1 with the ring fix: the tree stage now in the flow
+     - 0 (worst slack +21.6, estimate)
+     - 0
+     - +11.7 at FF
+     - 0
+     - not routed
+     - 4,422 hold cells; 94.4 mW; clock check met (skew 55.6 ps at SS)
+     - not recorded
 
 Cell counts leave out the six macros, taps and fill.
 

@@ -75,3 +75,9 @@ workload = "test=workload"
 [[coverage.exclude]]
 module = "fec_pkg"
 reason = "the package's functions only build constant tables and segment bounds at elaboration, so no simulation cycle runs them"
+
+# Power on the workload at TT: 10% under release 1.1's 99.88 mW, the
+# locked SRAM power included
+[[goal]]
+figure = "power_mw"
+max = 89.9
