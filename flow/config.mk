@@ -56,6 +56,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # The stock repair after the tree runs before the constraints can see the
 # tree, so repair moves to the hook.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# No dummy loads. The tree builder evened its leaves with 1,441 of them
+# (run final-10), which cost 3.1 mW at TT for a few ps of balance, and the
+# leaves are the tree stage's own register clusters, which it leaves alone.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
@@ -90,6 +95,6 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(POST_FLOORPLAN_TCL) $(LAYER_PARASITICS_FILE)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_procs.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/scan_procs.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_groups.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/scan_procs.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
 $(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

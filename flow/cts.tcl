@@ -1,5 +1,6 @@
 # Clock tree finish and timing repair after it
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_groups.tcl]
 set buffer_master BUFx8_ASAP7_75t_L
 
 # The register clock pins behind a clock net, through the tree's buffers
@@ -154,24 +155,7 @@ foreach inst [$block getInsts] {
             lappend far [list $pin $x $y]
         }
     }
-    # Groups of far pins, each within leaf_group of its first pin
-    set groups {}
-    foreach entry [lsort -real -index 1 $far] {
-        lassign $entry pin x y
-        set placed 0
-        for {set i 0} {$i < [llength $groups]} {incr i} {
-            lassign [lindex [lindex $groups $i] 0] first first_x first_y
-            if {abs($x - $first_x) + abs($y - $first_y) <= $leaf_group} {
-                lset groups $i [concat [lindex $groups $i] [list $entry]]
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} {
-            lappend groups [list $entry]
-        }
-    }
-    foreach group $groups {
+    foreach group [location_groups $far $leaf_group] {
         set loads {}
         set sum_x 0.0
         set sum_y 0.0
@@ -380,9 +364,16 @@ foreach inst [$block getInsts] {
 }
 
 # Register clusters, each alone, once the gates above them have moved
+# Clusters of ring_clk's gates are left out, since the mean is clk's: trial
+# power-1 put nine buffers ahead of a ring counter cluster and missed hold
+# at ring_out_valid by 104 ps.
 estimate_parasitics -placement
 foreach name $::clock_cluster_buffers {
     set inst [$block findInst $name]
+    set clock_pin [$inst findITerm A]
+    if {[get_full_name [get_property [get_pins [$clock_pin getName /]] clocks]] ne "clk"} {
+        continue
+    }
     incr gate_buffers [delay_early_branch [$inst findITerm A] [[$inst findITerm Y] getNet] \
         $register_mean $buffer_delay $late_bound]
 }

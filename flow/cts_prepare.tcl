@@ -76,27 +76,25 @@ puts [format "Reset synchronizer beside rst_n: %d cells at (%.1f, %.1f)" $reset_
 
 # Register clusters
 # The tree builder gives each clock gate a tree of its own, balanced only
-# from the gate down. Where a gate's registers spread over the die, its leaf
-# buffers wanted places over the macros, were legalized to the macros' edges
-# and left flops up to 100 um from their leaf: run final-6's LLR staging
-# group 11 (64 registers from x = 2 to 218 um) then spanned 84 ps routed,
-# the whole block's skew. The ungated registers, most of them port
-# registers at both die edges, shared one tree built the same way, whose
-# level-one nets took seven and eight long-leaf buffers and 70 ps of slew,
-# so the west port registers came 31 to 35 ps after the mean. Such a set of
-# registers is split into clusters, each within cluster_reach of its first
-# register, taken in order of x, so that no cluster spans a macro (33 um
-# wide, with its halo 37 um); trial cts-12's square bins of 45 um put flops
-# from both sides of SRAM bank 3 in one cluster, whose tree then carried
-# 96 ps of slew. Each cluster gets a buffer at its centre on a net of its
-# own; the tree builder builds each cluster's tree locally, as below a
-# gate, and the tree stage delays an early cluster as it delays an early
-# gate.
+# from the gate down, and halves a gate's region until a leaf holds 15
+# sinks or fewer: a gate of 64 registers got a root and eight leaf BUFx8
+# and seven dummy loads (run final-10, whose tree took 19.2 mW of its
+# 99.9 mW at TT). Where a gate's registers spread over the die, its leaf
+# buffers were also legalized to the macros' edges, up to 100 um from their
+# flops (run final-6). The registers of every gate, and the ungated ones,
+# are therefore split into clusters of at most cluster_size, each within
+# cluster_reach of its first register, taken in order of x, so that no
+# cluster spans a macro (33 um wide, with its halo 37 um). Each cluster
+# gets a buffer at its centre on a net of its own, which the tree builder
+# takes as a sink and leaves alone, and the tree stage delays an early
+# cluster as it delays an early gate.
 # Hook scripts run inside a procedure, so the settings are global.
+source [file join [file dirname [info script]] clock_groups.tcl]
 set ::cluster_units [[ord::get_db_block] getDbUnitsPerMicron]
 set ::cluster_reach [expr {20.0 * $::cluster_units}]
-set ::cluster_span [expr {100.0 * $::cluster_units}]
+set ::cluster_size 24
 set ::clock_cluster_buffers {}
+set ::clock_cluster_nets {}
 
 # Register clock pins on a net, macros, gates and buffers left out
 proc register_clock_pins {net} {
@@ -115,7 +113,7 @@ proc register_clock_pins {net} {
     return $pins
 }
 
-proc cluster_registers {net label always} {
+proc cluster_registers {net label} {
     set block [ord::get_db_block]
     set units $::cluster_units
     set pins [register_clock_pins $net]
@@ -131,25 +129,7 @@ proc cluster_registers {net label always} {
     set ys [lmap entry $entries {lindex $entry 2}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {!$always && $span <= $::cluster_span} {
-        return 0
-    }
-    set clusters {}
-    foreach entry [lsort -real -index 1 $entries] {
-        lassign $entry pin x y
-        set placed 0
-        for {set i 0} {$i < [llength $clusters]} {incr i} {
-            lassign [lindex [lindex $clusters $i] 0] first first_x first_y
-            if {abs($x - $first_x) + abs($y - $first_y) <= $::cluster_reach} {
-                lset clusters $i [concat [lindex $clusters $i] [list $entry]]
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} {
-            lappend clusters [list $entry]
-        }
-    }
+    set clusters [location_groups $entries $::cluster_reach $::cluster_size]
     foreach cluster $clusters {
         set index [llength $::clock_cluster_buffers]
         set count [llength $cluster]
@@ -171,6 +151,7 @@ proc cluster_registers {net label always} {
         $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
         $buffer setPlacementStatus PLACED
         lappend ::clock_cluster_buffers [$buffer getName]
+        lappend ::clock_cluster_nets [$cluster_net getName]
     }
     puts [format "Register clusters: %s, %d registers over %.0f um in %d clusters" \
         $label [llength $pins] [expr {$span / $units}] [llength $clusters]]
@@ -181,8 +162,14 @@ proc cluster_registers {net label always} {
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        cluster_registers [[$inst findITerm GCLK] getNet] [$inst getName] 0
+        cluster_registers [[$inst findITerm GCLK] getNet] [$inst getName]
     }
 }
-cluster_registers [$block findNet clk] "ungated registers of clk" 1
+cluster_registers [$block findNet clk] "ungated registers of clk"
 puts "Register cluster buffers: [llength $::clock_cluster_buffers]"
+
+# Clusters as finished leaves
+# Each cluster net is one buffer with at most cluster_size registers within
+# cluster_reach, which a BUFx8 drives at about 40 ps of slew at TT on the
+# estimate. The tree builder would give it a root and leaves of its own.
+set_cts_config -skip_nets $::clock_cluster_nets

@@ -12,7 +12,9 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 Release 1.1 is commit 483bb09. Its release run is final-11, and the
 release notes (`doc/release_notes.rst`) list its views and checksums. The
 integration notes (`doc/integration.rst`) give the pins, clocks, budgets
-and power that the top needs.
+and power that the top needs. Later commits change the tree stage to save
+power (`runs/power.rst`). They have been run to global route only, so
+every figure below is release 1.1's.
 
 ![Routed layout](runs/route.png)
 
@@ -68,7 +70,7 @@ locked limits unchanged and the lock compared. The own checks of the same
 run pass: the four-state simulation, the scan shift simulation (16
 chains of 868 or 869 flops, ring chain 208), the threshold-voltage share
 (SLVT 5.4%), the clock check at SS and FF, the floorplan check and the
-view check. `signoff/pending` is empty.
+view check.
 
 Open and noted:
 
@@ -78,9 +80,15 @@ Open and noted:
 - The sign-off DRC samples 74 of the die's 368 windows.
 - Three mutant survivors (8, 90, 105) are argued in the review table,
   not killed.
-- The tree stage's register-cluster grouping repeats the long-leaf
-  grouping's loop (`flow/cts_prepare.tcl`, `flow/cts.tcl`); it is left
-  as it is in release 1.1.
+- Power: the project's goal of at most 89.9 mW at TT on the workload
+  (10% under release 1.1's 99.88 mW, in `signoff/reuss_fec.toml`) is not
+  met and stands in `signoff/pending`. The tree stage on main puts every
+  gate's registers into clusters that the tree builder leaves alone and
+  builds the tree without dummy loads. Trial power-4 of it reads
+  94.4 mW at global route, against 100.7 mW for release 1.1's flow on
+  the same estimate, and it has not been run to sign-off. Two further
+  trials, which took out the buffers below the gates, read 91.5 mW and
+  missed the clock check (`runs/power.rst`).
 
 ## Tools
 
@@ -102,6 +110,7 @@ flat timing across a hierarchy does not apply.
 | `make signoff` | the whole flow to GDS, the views, the full sign-off run and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make figures` | after `make signoff`, the figures of the integration notes from the same build folder |
 | `make clock-skew`, `check-vt`, `check-floorplan`, `census` | the own clock, Vt and floorplan checks and the instance counts by kind |
+| `make workload-power` | power at TT on the workload of a built database (`POWER_ODB`, on the flow's estimate or `POWER_SPEF`), with the activity of an earlier sign-off run (`POWER_SIGNOFF`) |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
 Everything runs on eight threads unless `NUM_CORES` says otherwise, and
