@@ -86,9 +86,10 @@ Open and noted:
   gate's registers into clusters that the tree builder leaves alone and
   builds the tree without dummy loads. Trial power-4 of it reads
   94.4 mW at global route, against 100.7 mW for release 1.1's flow on
-  the same estimate, and it has not been run to sign-off. Two further
-  trials, which took out the buffers below the gates, read 91.5 mW and
-  missed the clock check (`runs/power.rst`).
+  the same estimate, and it has not been run to sign-off. Trial power-2,
+  which also took out the buffers below the gates, read 91.5 mW and
+  missed the clock check (`runs/power.rst`). The goal was added after
+  release 1.1, whose sign-off run did not judge it.
 
 ## Tools
 
