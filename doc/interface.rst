@@ -208,9 +208,11 @@ two-flop synchronizer clocked by its own domain.
      - 4 ``clk`` cycles
      - every beat in flight, framing (unaligned), hold copies, buffer
        pointers and phase, record flags, syndrome unit, update flags,
-       east port, counters and their hold registers, the ``clk`` copy of
-       ``THRESHOLD`` (to 2), ``clk`` side of both crossings
-     - the ring, its registers and its port; SRAM contents
+       east port, counters, the ``clk`` copy of ``THRESHOLD`` (to 2),
+       ``clk`` side of both crossings
+     - the ring, its registers and its port; the counters' hold
+       registers, which change only when a snapshot copies the counters;
+       SRAM contents
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - ring node, ``THRESHOLD`` (to 2), ``SNAPSHOT`` busy bit, counter

@@ -305,7 +305,9 @@ The ``clk`` domain keeps five 32-bit counters that wrap around: complete
 frames, aborted frames, clean RS codewords, invalid codewords of valid
 beats (hard decision invalid, counted in pass 1), and flagged symbols of
 valid beats on the east port. A snapshot copies them into hold registers
-that the ring reads.
+that the ring reads. The hold registers have no reset and load only at a
+snapshot, so a ``clk`` reset never changes a copy that the ring side may
+still be taking.
 
 Clocks, resets and modes
 ========================

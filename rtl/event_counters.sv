@@ -113,16 +113,37 @@ module event_counters (
   end
 
   // Snapshot registers
+  // They have no reset and load only at the strobe. A reset clears the
+  // acknowledge at an edge at which the ring side may still be copying them,
+  // so they must not change then.
   pipe_register #(
     .WIDTH(COUNTERS * 32),
-    .RESET(1'b1)
+    .RESET(1'b0)
   ) u_snapshot (
     .clk    (clk),
-    .rst    (rst),
+    .rst    (1'b0),
     .hold   (~snapshot_strobe),
     .scan_en(scan_en),
     .d      (count),
     .q      (snapshot)
   );
+
+  // Hold-register check, simulation only
+  // A pending snapshot lets the ring side copy the hold registers at any edge
+  // up to its acknowledge, so after the first strobe they must change at a
+  // strobe and nowhere else. Synthesis drops the assertion and these flops.
+  logic         check_armed = 1'b0;
+  logic         strobe_seen;
+  logic [159:0] snapshot_seen;
+
+  always_ff @(posedge clk) begin
+    if (check_armed) begin
+      assert (strobe_seen || snapshot == snapshot_seen)
+        else $error("counter hold registers changed without a snapshot strobe");
+    end
+    check_armed <= check_armed | snapshot_strobe;
+    strobe_seen <= snapshot_strobe;
+    snapshot_seen <= snapshot;
+  end
 
 endmodule

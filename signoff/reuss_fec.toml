@@ -66,7 +66,7 @@ reason = "THRESHOLD is held in the send register while its request is up, and th
 scheme = "qualified"
 from = ["u_counters.u_snapshot.g_group[*].stored"]
 to = ["u_ring_registers.u_counter_copy.g_group[*].stored"]
-reason = "The snapshot registers load at the edge that raises the acknowledge and hold until the next request. The clock gates of the counter copies open only when the synchronized acknowledge meets the request"
+reason = "The snapshot registers have no reset and load only at the strobe, at the edge that raises the acknowledge, so they hold through a clk reset until the next strobe. The clock gates of the counter copies open only when the synchronized acknowledge meets the request"
 
 [power]
 mode = "func"
