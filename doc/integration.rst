@@ -314,7 +314,8 @@ Requests and acknowledges pass two-flop synchronizers, and the data
 they qualify is held until it has been acknowledged. The block's
 constraints bound each crossing path by 889 ps in ``func`` and time the
 two clocks against each other nowhere else, so the top needs no phase
-or frequency relation between them. A ``THRESHOLD`` write reaches the
+relation between them. In ``func``, ``clk`` must run at least five times
+as fast as ``ring_clk``. A ``THRESHOLD`` write reaches the
 ``clk`` domain within 16 ``ring_clk`` cycles, and a snapshot completes
 within 8 ``ring_clk`` cycles unless ``rst_n`` is low.
 

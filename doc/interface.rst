@@ -219,7 +219,11 @@ two-flop synchronizer clocked by its own domain.
        copies, ring side of both crossings, ring port
      - the whole ``clk`` domain
 
-Both clocks run during either reset.
+Both clocks run during either reset. Outside a reset ``ring_clk`` may
+stop, and the ``clk`` domain keeps its copy of ``THRESHOLD``. From
+power-up or scan shift until the ``ring_rst_n`` delay has passed, the
+``clk`` copy of ``THRESHOLD`` may hold any value, so the flags of beats
+that enter the east port earlier are undefined.
 
 Release timing
 --------------
@@ -231,7 +235,10 @@ whatever ``west_hold`` did, and a beat on the west port in it is taken at
 edge ``e+2``. ``west_hold`` sampled at edge ``e+2`` decides the next
 cycle. While the internal reset is asserted, nothing on the west port is
 taken. Every beat not yet shown when the internal reset asserts, two
-``clk`` edges after ``rst_n`` falls, is lost.
+``clk`` edges after ``rst_n`` falls, is lost. The beat that the east port
+loads at the edge at which the internal reset asserts is still shown for
+that cycle, and the port shows zeros from the next edge. After
+``ring_rst_n`` the ring port does the same.
 
 ``ring_rst_n`` works the same way on ``ring_clk``: a byte on
 ``ring_in_*`` in the first ``ring_clk`` cycle out of reset is seen by the
@@ -266,6 +273,9 @@ the transfer that was cut is repeated.
 
 Crossing delays
 ---------------
+
+The delays below and the minimum reset lengths hold while ``clk`` runs
+at least five times as fast as ``ring_clk``.
 
 ``THRESHOLD`` and the snapshot cross on two copies of one four-phase
 handshake. The ring side raises a request, and for ``THRESHOLD`` it loads
@@ -391,8 +401,9 @@ the node passes no byte.
 
 A packet starts at the first valid byte after a low cycle of
 ``ring_in_valid``. A run of fewer than four valid bytes is a cut packet.
-Its bytes are passed as they come, so every later node sees the same cut
-run, and nothing executes, since execution takes place on the data byte.
+Its bytes are passed as they come, with the hop count decremented as
+usual, and nothing executes, since execution takes place on the data
+byte.
 Valid bytes after the fourth of a run are neither passed nor executed.
 After its own reset a node passes nothing and executes nothing until it
 has seen a low cycle of ``ring_in_valid``.
@@ -422,7 +433,8 @@ Registers
      - ``SNAPSHOT``
      - W bit 0, R bit 0
      - 0
-     - writing 1 to bit 0 requests a snapshot; bit 0 reads as busy
+     - writing 1 to bit 0 requests a snapshot; bit 0 reads as busy;
+       bits 7:1 read 0, and writing 0 has no effect
    * - 0x10 to 0x13
      - ``FRAMES``
      - R
@@ -448,7 +460,9 @@ Registers
      - ``FLAGGED``
      - R
      - 0
-     - flagged symbols of valid beats on the east port
+     - flagged symbols of valid beats on the east port, counted at the
+       edge that ends the ``clk`` cycle after the one in which the beat
+       is shown
 
 Each counter is 32 bits, least significant byte at the lowest address,
 and wraps around. Reads of other addresses return 0, and writes to them
