@@ -464,13 +464,15 @@ Clock tree
 The ``clk`` pin sits in the middle of the north edge. The tree uses M5
 wire estimates and default wire rules, since the tree builder's
 double-spacing rules overflowed global route. Its skew target is 80 ps over
-the ``clk`` registers. Port registers (input flops, hold copies, output
-flops) are held within 30 ps of the mean arrival, against 44 ps at
-sign-off, and the ungated hold copies are balanced to the depth of the
-gated leaves. The macro clock pins hang on an early branch: the macro
-asks 50 ps of hold on every input at every corner, so the branch is
-sized for at least 45 ps of advance at FF. Without it about 1,580 SRAM
-inputs would each need delay cells.
+every sink of ``clk``, the six SRAM clock pins included. Port registers
+(input flops, hold copies, output flops) are held within 30 ps of the
+mean arrival, against 44 ps at sign-off, and the ungated hold copies are
+balanced to the depth of the gated leaves. Each macro clock pin hangs on
+a branch of its own, set 15 to 40 ps ahead of the mean register arrival
+at SS on the flow's estimate. The macro asks 50 ps of hold on every
+input at every corner, and the advance that would cover it without
+delay cells (45 ps at FF, about 80 ps at SS) leaves no room within the
+skew target, so hold repair pads the SRAM inputs that need it.
 
 Vt use
 ------

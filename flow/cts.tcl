@@ -21,6 +21,14 @@ proc clock_sinks {net} {
     return $sinks
 }
 
+# Clock arrival of a pin at SS, midway between early and late as sign-off
+# takes it
+proc slow_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+}
+
 # Clocks propagated
 # Port delays count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again here.
@@ -30,10 +38,10 @@ estimate_parasitics -placement
 
 # SRAM clock branch
 # Each macro clock pin gets its own buffer, fed from the tree node nearest to
-# it among those 90 to 130 ps ahead of the mean register arrival at FF. The
-# macro asks 50 ps of hold on every input, so its clock must come at least
-# 45 ps before the flops that drive it, or each input needs delay cells.
-set register_mean [mean_clock_arrival clk fast]
+# it among those 60 to 110 ps ahead of the mean register arrival at SS. The
+# buffer and the wire to the macro take up most of that lead, and the rest
+# is set once the tree is finished.
+set register_mean [mean_clock_arrival clk slow]
 
 # A buffer fed from the clock port through buffers alone, with no clock gate
 # on the way. A tap behind a gate would clock the macro only while the gate
@@ -67,12 +75,15 @@ foreach inst [$block getInsts] {
     if {[get_full_name [get_property $pin clocks]] ne "clk"} {
         continue
     }
-    set advance [expr {$register_mean - [get_property $pin arrival_min_rise]}]
-    if {$advance >= 90 && $advance <= 130} {
+    set advance [expr {$register_mean - [slow_arrival [$output getName /]]}]
+    if {$advance >= 60 && $advance <= 110} {
         lappend taps [list [$output getNet] {*}[$inst getLocation]]
     }
 }
-puts "SRAM clock taps: [llength $taps] tree nodes 90 to 130 ps ahead at FF"
+puts "SRAM clock taps: [llength $taps] tree nodes 60 to 110 ps ahead at SS"
+if {[llength $taps] == 0} {
+    error "no ungated tree node for the SRAM clock branch"
+}
 
 set units [$block getDbUnitsPerMicron]
 set sram_buffers {}
@@ -195,35 +206,6 @@ foreach promotion $promotions {
 }
 puts "Long leaves: $leaf_buffers buffers for $leaf_pins clock pins beyond [expr {$leaf_reach / $units}] um, $leaf_promoted fed from their driver's input"
 estimate_parasitics -placement
-
-# The wire to the macro is slow at FF, where the cells are fast. A macro
-# still less than sram_advance ahead there moves its buffer one tree level
-# up. At 55 ps, run final-6's bank 4, whose branch carries a second buffer
-# near the macro and about 80 um of wire, read 55.4 ps on this estimate and
-# 36.5 ps routed (plan 45); trial cts-11 moved it at 65 ps and read 64.9 ps
-# at global route.
-set sram_advance 65.0
-set register_mean [mean_clock_arrival clk fast]
-foreach pin $::sram_clock_pins name $sram_buffer_names {
-    set buffer [$block findInst $name]
-    set macro_pin [get_pins [$pin getName /]]
-    for {set level 0} {$level < 3} {incr level} {
-        set advance [expr {$register_mean - [get_property $macro_pin arrival_min_rise]}]
-        set input [$buffer findITerm A]
-        set driver [[$input getNet] getFirstOutput]
-        if {$advance >= $sram_advance || $driver eq "NULL"} {
-            break
-        }
-        set parent [[$driver getInst] findITerm A]
-        if {$parent eq "NULL" || [$parent getNet] eq "NULL"} {
-            break
-        }
-        disconnect_pin [[$input getNet] getName] [$input getName /]
-        connect_pin [[$parent getNet] getName] [$input getName /]
-        estimate_parasitics -placement
-    }
-    puts [format "%s on %s" [$buffer getName] [[[$buffer findITerm A] getNet] getName]]
-}
 
 # Late branches
 # The tree builder pads the branch of a gate or of a register cluster with
@@ -378,6 +360,52 @@ foreach name $::clock_cluster_buffers {
         $register_mean $buffer_delay $late_bound]
 }
 puts "Clock gate delay buffers: $gate_buffers"
+
+# SRAM clock arrival
+# The macro clock pins count in the skew of the clk domain, so each macro is
+# clocked between sram_advance_low and sram_advance_high ahead of the
+# register mean at SS. A macro too far ahead gets BUFx4 delay buffers ahead
+# of its clock buffer, and one too late moves its buffer one tree level up.
+# The estimate reads the long wire to a macro fast: run final-6's bank 4
+# came 19 ps later at FF routed than here. The fakeram's 50 ps of input hold
+# is left to hold repair.
+set sram_advance_low 15.0
+set sram_advance_high 40.0
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+set sram_delays 0
+foreach pin $::sram_clock_pins name $sram_buffer_names {
+    set buffer [$block findInst $name]
+    set macro_pin [$pin getName /]
+    for {set level 0} {$level < 3} {incr level} {
+        set advance [expr {$register_mean - [slow_arrival $macro_pin]}]
+        set input [$buffer findITerm A]
+        set driver [[$input getNet] getFirstOutput]
+        if {$advance >= $sram_advance_low || $driver eq "NULL"} {
+            break
+        }
+        set parent [[$driver getInst] findITerm A]
+        if {$parent eq "NULL" || [$parent getNet] eq "NULL"} {
+            break
+        }
+        disconnect_pin [[$input getNet] getName] [$input getName /]
+        connect_pin [[$parent getNet] getName] [$input getName /]
+        estimate_parasitics -placement
+    }
+    for {set count 0} {$count < 8} {incr count} {
+        set advance [expr {$register_mean - [slow_arrival $macro_pin]}]
+        if {$advance <= $sram_advance_high} {
+            break
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list "$name/A"] \
+            -buffer_name sram_delay_buffer -net_name sram_delay
+        estimate_parasitics -placement
+        incr sram_delays
+    }
+    puts [format "%s on %s: %.1f ps ahead of the mean at SS" $name \
+        [[[$buffer findITerm A] getNet] getName] $advance]
+}
+puts "SRAM delay buffers: $sram_delays"
 
 # Chains in leaf order, now that the leaves are built
 source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
