@@ -177,11 +177,16 @@ def views_means(path):
 def clock_check(path, label):
     if not path.exists():
         fail(f"{path} is missing")
+    found = {}
     for line in path.read_text().splitlines():
-        match = re.match(rf"^{label} registers (\d+): latency (\S+) to (\S+) ps, mean (\S+), skew (\S+) ps", line)
-        if match:
-            return line
-    fail(f"{path} has no line of the registers' latency")
+        if re.match(rf"^{label} registers (\d+): latency (\S+) to (\S+) ps, mean (\S+)$", line):
+            found["registers"] = line
+        if re.match(rf"^{label} sinks (\d+): latency (\S+) to (\S+) ps, skew (\S+) ps", line):
+            found["sinks"] = line
+    for kind in ("registers", "sinks"):
+        if kind not in found:
+            fail(f"{path} has no line of the {kind}' latency")
+    return f"{found['registers']}; {found['sinks']}"
 
 
 def clocks_and_margins(work):
