@@ -94,10 +94,13 @@ argument.
        of advance at FF against the macro's 50 ps hold, so about 1,580
        SRAM inputs need delay cells.
      - moderate
-     - The branch is sized at FF for at least 45 ps of advance, and the
-       SRAM write setup at SS is rechecked with it.
-     - clock tree run at FF: hold slack and hold cells on SRAM inputs
-       (run cts-2: 46 to 78 ps at FF, no hold cell on SRAM inputs)
+     - The macro clock pins count in the 80 ps skew, which leaves no
+       room for 45 ps of advance at FF. Each branch is set 15 to 40 ps
+       ahead at SS, and hold repair pads the SRAM inputs that need it.
+     - own clock check at SS and FF: skew over every ``clk`` sink, SRAM
+       advance and hold cells on SRAM inputs (global route of run
+       final-12: 13.1 to 28.0 ps ahead at FF, no hold cell on SRAM
+       inputs)
    * - R10
      - An 80 ps skew target lets port registers sit 45 to 55 ps from
        the mean arrival, beyond sign-off's 44 ps window.

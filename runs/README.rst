@@ -6,7 +6,7 @@ One row for each flow run that decided something. Slack and area are at
 the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF
 with 8 ps. Runs use eight threads, except final-3 to final-11, which use
 twelve, and cts-9 and cts-10 (its global route too), which use three, and cts-12 to cts-15, which use six, and power-1 and power-2, which use
-three, and power-3 and power-4, which use eleven. Records of the
+three, and power-3 and power-4, which use eleven; final-12 uses eight. Records of the
 runs are the ``.rst`` files beside this one.
 
 .. list-table::
@@ -301,6 +301,20 @@ runs are the ``.rst`` files beside this one.
        final-10
      - 9,495 (sign-off)
 
+   * - final-12
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the main checkout at
+       358037c (snapshot hold registers without reset, SRAM clock pins
+       in the skew, the power tree stage), eight threads pinned
+     - 0 (worst slack +10.5, sign-off)
+     - 0
+     - +5.9 (sign-off); SIGNOFF OPEN with 27 classes passing and the
+       power goal open (93.985 mW); every own check passes
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 55,841 placed cells, 5,350 hold cells; own clock check skew
+       71.8 ps at SS and 47.3 ps at FF over every sink, SRAMs included
+     - 9,301 (sign-off)
+
    * - power-1
      - tree stage and global route on final-10's placement: clusters for
        every gate, no dummy loads (``power.rst``)
@@ -336,9 +350,10 @@ Cell counts leave out the six macros, taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``), which rewrites
-each figure's row; every row now holds run final-10's value
-(``excerpts/signoff_final10.txt``), which final-11 wrote again unchanged
-(``excerpts/signoff_final11.txt``); final-4e's values, which final-6 and
+each figure's row; every row now holds run final-12's value
+(``excerpts/signoff_final12.txt``). Run final-10's values
+(``excerpts/signoff_final10.txt``) were written again unchanged by
+final-11 (``excerpts/signoff_final11.txt``); final-4e's values, which final-6 and
 final-7 wrote again unchanged, are in ``excerpts/signoff_final4.txt``,
 ``excerpts/signoff_final6.txt`` and ``excerpts/signoff_final7.txt``. The earlier runs' verdicts are in
 ``excerpts/signoff_final2.txt``, ``excerpts/signoff_final1.txt`` and
@@ -379,7 +394,15 @@ fail once on a bad input.
        sign-off's, where the first version found 1,054
      - the stock tree: six SRAMs less than 10 ps ahead at FF; a copy of
        route-3 with one scan-chain head clocked 47 ps late (+50.0 ps
-       from the mean, a miss)
+       from the mean, a miss). Since commit bb34332 the skew counts the
+       SRAM clock pins: final-12's tree-stage database with bank 4's
+       clock pin moved onto the clock port's net misses (325.7 ps at SS)
+   * - hold-register assertion in ``rtl/event_counters.sv``, run by the
+       bench on RTL
+     - the counters' hold registers change only at a snapshot strobe:
+       all 16 runs pass on 86c44fc
+     - the hold registers reset by ``rst_n`` again: runs
+       ``cross_resets`` and ``ring_resets`` fail
    * - ``scripts/check_floorplan.tcl``
      - clean: 53.1% at the floorplan, 2:3 outline, macro rows and
        orientation, pins by edge and layer, 17 chains
@@ -407,9 +430,12 @@ fail once on a bad input.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ea56665 and is unchanged since. After this
-point an RTL change needs a reason from a report, a review or a failing
-test. The frozen netlist has 17,493 um2 of cells and macros at the
+The RTL is frozen at commit ea56665. After this point an RTL change
+needs a reason from a report, a review or a failing test. The one
+change since is commit 86c44fc, which takes the reset off the counters'
+hold registers so that a ``clk`` reset cannot tear a snapshot that the
+ring side is copying (``closure.rst``, section Snapshot mend and SRAM
+skew). The frozen netlist has 17,493 um2 of cells and macros at the
 floorplan (scan flops included), so 52% utilization at 2:3 gives a core
 of 224.640 x 149.850 um (33,662 um2, 149.850 being the nearest row to
 2:3) and, with four rows of margin, a die of 226.800 x 152.010 um

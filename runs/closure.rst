@@ -904,3 +904,105 @@ build/signoff_release -j 12`` on final-11's database from the same
 checkout, gave **SIGNOFF PASS** with 29 classes, the lock and the record
 among them, in 23 min (``excerpts/signoff_final11.txt``). The release
 notes list the views' checksums from this run.
+
+Snapshot mend and SRAM skew (run final-12)
+==========================================
+
+Two faults of release 1.1 needed a change to the RTL, the tree and the
+own clock check, and went into one layout.
+
+The counters' hold registers (``u_counters.u_snapshot``) were reset by
+``rst_n``. A ``clk`` reset that asserts just before the ring side copies
+them clears them at the same edge as the acknowledge. Where a
+hold-register path is shorter than the acknowledge path, the ring side
+takes the zeros while the acknowledge synchronizer still takes the old 1,
+so busy clears with a copy that no strobe loaded. Commit 86c44fc builds
+the hold registers without a reset, so they change only at a strobe, and
+puts an assertion of exactly that into ``event_counters`` (simulation
+only; synthesis drops it and its flops). With the reset put back on a
+copy of that commit, the assertion fails in runs ``cross_resets`` and
+``ring_resets``; with the mend all 16 runs pass, and coverage and the
+mutant survivors (8, 90, 105) are unchanged
+(``excerpts/snapshot_hold_check.txt``). Zero-delay simulation cannot
+show the torn copy itself, since that needs the two paths to differ.
+
+The own clock check left the six SRAM clock pins out of the skew, and
+the tree clocked them 90 to 130 ps ahead at FF by design. Counted,
+final-11's skew was 156.0 ps at SS (registers 405.2 to 474.6 ps, bank 4
+at 318.6 ps) and 88.2 ps at FF. An advance that covers the fakeram's
+50 ps input hold without delay cells (45 ps at FF) is about 80 ps at SS,
+which leaves no room within the 80 ps target. Commit bb34332 takes the
+skew over every sink of ``clk`` and sets each SRAM branch 15 to 40 ps
+ahead of the register mean at SS on the flow's estimate: tapped from a
+tree node 60 to 110 ps ahead, then delay buffers ahead of a macro that
+is too early, or a level up for one that is too late. The check was
+seen to fail with bank 4's clock pin moved onto the clock port's net
+(skew 325.7 ps at SS, 148.0 ps at FF;
+``excerpts/clock_check_sram_sinks.txt``).
+
+Final-12 is ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` in the
+main checkout at commit 358037c, with eight threads pinned. Synthesis to
+global route were built first from the same content, also with eight
+threads, to judge the tree: at the tree stage the skew over all 13,900
+sinks read 69.4 ps at SS and 39.6 ps at FF, and at global route 71.1 and
+47.7 ps with no overflow and setup +1.3 ps on the estimate. From there
+``make signoff`` took 1 h 53 min (detailed routing 56 min, 0 violations;
+the post-route ECO stage found nothing to fix), with 26.7 GB of resident
+memory at the peak. ``make figures`` then stopped in its last step,
+whose parser still looked for the clock check's old line; with the
+parser fixed, that step was run again on the same build folder
+(``excerpts/figures_final12.txt``). Sign-off: **SIGNOFF OPEN**, 27 classes passing and
+the project's power goal open (93.985 mW against at most 89.9). Every
+locked limit passes. Every own check passes (``excerpts/signoff_final12.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-11 (release 1.1)
+     - final-12
+   * - skew over every ``clk`` sink, SS / FF
+     - 156.0 / 88.2 ps (not checked then)
+     - 71.8 / 47.3 ps
+   * - skew over the registers alone, SS / FF
+     - 69.4 / 41.2 ps
+     - 69.1 / 42.2 ps
+   * - SRAM clocks ahead of the register mean, SS / FF
+     - up to 118.6 ps / at least 67.7 ps
+     - 7.9 to 43.1 ps / 6.7 to 27.5 ps
+   * - hold cells on the 1,584 SRAM inputs
+     - 0
+     - 0
+   * - port registers from the mean, SS
+     - -16.0 to +17.1 ps
+     - -25.2 to +18.8 ps
+   * - worst setup slack, SS (sign-off)
+     - +15.1 ps
+     - +10.5 ps
+   * - worst hold slack (sign-off)
+     - +9.6 ps
+     - +5.9 ps
+   * - power at TT on the workload (sign-off)
+     - 99.88 mW
+     - 93.985 mW
+   * - placed cells; tree cells; hold cells
+     - 57,088; 3,786; 4,662
+     - 55,841; 1,763; 5,350
+   * - cell area (sign-off)
+     - 9,495 um2
+     - 9,301 um2
+
+Most of the change comes with the tree stage that landed after release
+1.1 for power (``power.rst``), which final-12 is the first to sign off.
+Setup slack fell by 4.6 ps, where that stage's trial on final-10's
+placement had gained at global route. The worst path now runs from
+``u_pass1_cw1`` stage 2 to stage 3 (+10.5 ps at SS): its launching
+flop's QN drives 15 loads at 159 ps of slew, and a hold cell
+(``hold11241``, HB4xp67, 117 ps) stands at the endpoint's D pin, the
+pattern that release 1.1's worst path showed in ``u_pass2_cw0``. The SRAMs
+needed no hold cell, but the worst hold path at FF now ends on an SRAM
+input: a staging register to bank 4's ``wd_in[96]`` at +5.9 ps, with
+bank 4 only 6.7 ps ahead at FF. At global route the same bank was
+13.6 ps ahead; the routed wire to the macro took 7 ps of it. The hold cells rose by 688, all of them serving logic
+inputs rather than flops or macros (3,408 against 2,426); the cause was
+not analysed.

@@ -260,3 +260,50 @@ go for 3 mW more, once the gates whose registers span the die keep a
 tree of their own; that is the next attempt. Not tried: RVT clock
 buffers and flops (the RVT flop's clock pin takes 2.6% less internal
 power than the LVT one at TT, about 0.7 mW, at a cost in setup).
+
+Sign-off of the tree stage (run final-12)
+-----------------------------------------
+
+Run final-12 is the first sign-off of this tree stage, on a new
+placement (the snapshot mend changed the netlist) and with the SRAM
+clock branches set 15 to 40 ps ahead at SS (``closure.rst``, section
+Snapshot mend and SRAM skew). Sign-off reads 93.985 mW, 5.9% under
+release 1.1 and 4.1 mW over the goal of 89.9 mW, which stays open in
+``signoff/pending``. ``make figures`` splits it by group
+(``excerpts/figures_final12.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - final-11 (mW)
+     - final-12 (mW)
+   * - SRAM (Liberty and limits)
+     - 37.96
+     - 37.96
+   * - flops
+     - 27.92
+     - 27.96
+   * - clock tree buffers (cells)
+     - 17.21 (2,345)
+     - 12.68 (1,763)
+   * - dummy loads (cells)
+     - 1.58 (1,441)
+     - 0 (0)
+   * - other logic
+     - 13.23
+     - 13.30
+   * - hold cells (cells)
+     - 0.98 (4,662)
+     - 1.09 (5,350)
+   * - port buffers and clock gates
+     - 1.00
+     - 0.99
+   * - total
+     - 99.88
+     - 93.99
+
+The tree and its dummy loads give back 6.1 mW, and the rest moves by
+less than 0.2 mW. Worst setup slack is +10.5 ps at SS, under release
+1.1's +15.1 ps, on a path whose endpoint carries a hold cell at its D
+pin. No further power step was tried after this run.
