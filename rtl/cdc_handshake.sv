@@ -1,20 +1,25 @@
 // Four-phase request and acknowledge between two asynchronous clocks
 // The source raises the request, the destination strobes once when it sees it
-// and acknowledges, and the source drops the request at src_done when the
-// acknowledge arrives. The source then checks that the acknowledge was still
-// up at that edge, so response data cut by a destination reset is fetched again.
+// and acknowledges, and the source drops the request when the acknowledge
+// arrives. Two edges later the source checks that the acknowledge was still
+// up when it dropped the request. If it was, src_taken is high at that edge
+// and the source takes the destination's response then. If it was not, the
+// request is raised again. After a destination reset the destination may
+// strobe again as long as it still sees the request, but that ends within a
+// few destination cycles of the request dropping, long before the check.
 module cdc_handshake (
   input  logic src_clk,
   input  logic src_rst,
   input  logic src_start,
   output logic src_ready,
-  output logic src_done,
+  output logic src_taken,
   input  logic dst_clk,
   input  logic dst_rst,
   output logic dst_strobe
 );
 
   logic       request;
+  logic       src_done;
   logic       acknowledge;
   logic       request_sync;
   logic       acknowledge_sync;
@@ -41,6 +46,7 @@ module cdc_handshake (
 
   assign src_ready = settle[1] & ~request & ~confirm_first & ~confirm_second & ~acknowledge_sync;
   assign src_done = request & acknowledge_sync;
+  assign src_taken = confirm_second & acknowledge_sync;
 
   // A destination reset while the response is captured clears the
   // acknowledge, which the source sees two cycles later. The request is then

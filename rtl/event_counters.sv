@@ -129,19 +129,21 @@ module event_counters (
   );
 
   // Hold-register check, simulation only
-  // A pending snapshot lets the ring side copy the hold registers at any edge
-  // up to its acknowledge, so after the first strobe they must change at a
-  // strobe and nowhere else. Synthesis drops the assertion and these flops.
+  // A pending snapshot lets the ring side copy the hold registers at its
+  // check edge, so in func mode they must change at a strobe and nowhere else
+  // once a strobe has loaded them. scan_en opens their clock gate, so the
+  // check stops while it is high and starts again at the next strobe.
+  // Synthesis drops the assertion and these flops.
   logic         check_armed = 1'b0;
   logic         strobe_seen;
   logic [159:0] snapshot_seen;
 
   always_ff @(posedge clk) begin
-    if (check_armed) begin
+    if (check_armed && !scan_en) begin
       assert (strobe_seen || snapshot == snapshot_seen)
         else $error("counter hold registers changed without a snapshot strobe");
     end
-    check_armed <= check_armed | snapshot_strobe;
+    check_armed <= !scan_en && (check_armed || snapshot_strobe);
     strobe_seen <= snapshot_strobe;
     snapshot_seen <= snapshot;
   end

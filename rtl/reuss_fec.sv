@@ -95,7 +95,7 @@ module reuss_fec (
   logic [2:0]         threshold;
   logic               snapshot_ready;
   logic               snapshot_start;
-  logic               snapshot_done;
+  logic               snapshot_taken;
   logic               snapshot_strobe;
 
   // Reset synchronizers
@@ -359,7 +359,7 @@ module reuss_fec (
     .threshold_start  (threshold_start),
     .threshold_send   (threshold_send),
     .snapshot_ready   (snapshot_ready),
-    .snapshot_done    (snapshot_done),
+    .snapshot_taken   (snapshot_taken),
     .snapshot_start   (snapshot_start),
     .snapshot_counts  (snapshot_counts)
   );
@@ -370,7 +370,7 @@ module reuss_fec (
     .src_rst   (ring_rst),
     .src_start (threshold_start),
     .src_ready (threshold_ready),
-    .src_done  (),
+    .src_taken (),
     .dst_clk   (clk),
     .dst_rst   (rst),
     .dst_strobe(threshold_strobe)
@@ -381,11 +381,32 @@ module reuss_fec (
     .src_rst   (ring_rst),
     .src_start (snapshot_start),
     .src_ready (snapshot_ready),
-    .src_done  (snapshot_done),
+    .src_taken (snapshot_taken),
     .dst_clk   (clk),
     .dst_rst   (rst),
     .dst_strobe(snapshot_strobe)
   );
+
+  // Snapshot copy check, simulation only
+  // At a ring_clk edge that loads the counter copies in func mode, the hold
+  // registers must hold what they held before the last clk edge, so that no
+  // path from them can be in flight. The check starts at a ring reset and
+  // stops while scan_en is high. Synthesis drops the assertion and these
+  // flops.
+  logic         copy_check_armed = 1'b0;
+  logic [159:0] snapshot_counts_before;
+
+  always_ff @(posedge clk) begin
+    snapshot_counts_before <= snapshot_counts;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (copy_check_armed && !scan_en && snapshot_taken) begin
+      assert (snapshot_counts == snapshot_counts_before)
+        else $error("counter copies loaded within one clk cycle of a change of the hold registers");
+    end
+    copy_check_armed <= !scan_en && (copy_check_armed || ring_rst);
+  end
 
   // Threshold copy of the clk domain
   // It never stops for hold, like the crossing that loads it.

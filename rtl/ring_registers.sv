@@ -15,7 +15,7 @@ module ring_registers (
   output logic         threshold_start,
   output logic [2:0]   threshold_send,
   input  logic         snapshot_ready,
-  input  logic         snapshot_done,
+  input  logic         snapshot_taken,
   output logic         snapshot_start,
   input  logic [159:0] snapshot_counts
 );
@@ -79,13 +79,15 @@ module ring_registers (
   end
 
   // Counter copies
+  // They load at the crossing's check edge, at which the hold registers have
+  // stood still for several clk cycles whatever reset came before.
   pipe_register #(
     .WIDTH(160),
     .RESET(1'b1)
   ) u_counter_copy (
     .clk    (ring_clk),
     .rst    (rst),
-    .hold   (~snapshot_done),
+    .hold   (~snapshot_taken),
     .scan_en(scan_en),
     .d      (snapshot_counts),
     .q      (counter_copy)
