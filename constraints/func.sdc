@@ -79,9 +79,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between clk and ring_clk
 # The clocks are asynchronous. Every path from clk to ring_clk ends on a
-# two-flop synchronizer or on handshake data. That data has no reset and
-# changes only at its strobe, so it is stable until it has been acknowledged,
-# resets included, and its delay is bounded by one clk period, not timed.
+# two-flop synchronizer or on handshake data. That data stands still from
+# several clk cycles before the edge that takes it until after that edge,
+# resets of either domain included, so its delay is bounded by one clk
+# period, not timed.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The same holds from ring_clk to clk.

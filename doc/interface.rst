@@ -284,8 +284,9 @@ synchronizer into the ``clk`` domain, which takes the value or copies
 its counters in the cycle after it sees the request, and raises the
 acknowledge. The acknowledge passes a two-flop synchronizer back and the
 ring side drops the request. Two ``ring_clk`` cycles later the ring side
-checks that the acknowledge was still up when it dropped the request,
-and repeats the transfer if it was not. It is ready for the next
+checks that the acknowledge was still up when it dropped the request.
+If it was, the ring side copies a snapshot's counters at that edge, and
+if it was not, it repeats the transfer. It is ready for the next
 transfer once the falling acknowledge has crossed back.
 
 In RTL and gate-level simulation a synchronizer output follows its input
@@ -514,9 +515,11 @@ Where requests meet
    * - Counter read while busy
      - reads 0
    * - ``rst_n`` during a snapshot
-     - if the counters were already copied, the copy lands during the
-       reset with the counts from before it; otherwise busy stays set and
-       the copy lands after the reset with the counts since the reset
+     - the copy holds either the counts from before the reset, if the
+       counters were copied before it, or the counts since the reset,
+       and never a mix of the two; the first may land during the reset
+       or after it, the second lands after it, and busy clears once,
+       with the copy
    * - ``ring_rst_n`` during a snapshot
      - the snapshot is abandoned; busy and the copies read 0
    * - ``rst_n`` in any cycle of a threshold transfer

@@ -306,8 +306,12 @@ frames, aborted frames, clean RS codewords, invalid codewords of valid
 beats (hard decision invalid, counted in pass 1), and flagged symbols of
 valid beats on the east port. A snapshot copies them into hold registers
 that the ring reads. The hold registers have no reset and load only at a
-snapshot, so a ``clk`` reset never changes a copy that the ring side may
-still be taking.
+snapshot. The ring side copies them at the handshake's check edge, two
+``ring_clk`` cycles after it dropped the request. A ``clk`` reset may
+make the ``clk`` domain load them again while it still sees the request,
+but that load comes at most three ``clk`` cycles after the request
+drops, so the hold registers have stood still for several ``clk`` cycles
+when the ring side copies them.
 
 Clocks, resets and modes
 ========================

@@ -66,7 +66,7 @@ reason = "THRESHOLD is held in the send register while its request is up, and th
 scheme = "qualified"
 from = ["u_counters.u_snapshot.g_group[*].stored"]
 to = ["u_ring_registers.u_counter_copy.g_group[*].stored"]
-reason = "The snapshot registers have no reset and load only at the strobe, at the edge that raises the acknowledge, so they hold through a clk reset until the next strobe. The clock gates of the counter copies open only when the synchronized acknowledge meets the request"
+reason = "The snapshot registers have no reset and load only at the strobe, at the edge that raises the acknowledge. The counter copies load only at the ring side's check edge, two ring_clk cycles after the request dropped and only if the synchronized acknowledge is still up. A strobe after a clk reset comes at most three clk cycles after the request drops, so the snapshot registers have stood still for at least seven clk cycles when they are copied"
 
 [power]
 mode = "func"
