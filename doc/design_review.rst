@@ -164,7 +164,9 @@ argument.
        The reset clears ``confirm_first`` at its first edge, so
        ``confirm_second`` is 0 from the second reset edge on and differs
        from the design only in the cycle between. In that cycle the reset
-       still holds. ``src_ready`` is low because ``settle`` was cleared,
+       still holds. The counter copies load where ``confirm_second`` meets
+       the acknowledge, but at that edge they take their reset value all
+       the same. ``src_ready`` is low because ``settle`` was cleared,
        and the request stays at 0, so the busy bit, the counter copies
        and the ring port are unchanged. The difference needs an internal
        ring reset of one edge, that is ``ring_rst_n`` low for less than 2

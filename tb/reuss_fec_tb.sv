@@ -36,6 +36,7 @@ module reuss_fec_tb;
   localparam int AFTER_SNAPSHOT = 1;
   localparam int AFTER_RING_RELEASE = 2;
   localparam int LONG_RESET = 150;
+  localparam int PHASE_BINS = 4;
 
   // ports
   logic clk = 1'b0;
@@ -1485,10 +1486,95 @@ module reuss_fec_tb;
     expect_counters_zero();
   endtask
 
+  // Scan shift with traffic running. The state is arbitrary after it, so the east and
+  // ring checks stay off until both resets have acted, as after power-up.
+  task automatic shift_in_traffic();
+    real run_period;
+    longint start_cycle;
+    bit cleared_in_reset;
+    realtime cleared_time;
+    segment_t part;
+
+    // traffic, ring accesses and a snapshot in func
+    run_period = period_ns;
+    start_cycle = clk_cycles;
+    load_case("alternate");
+    part = make_segment(0, case_slots - 1, HOLD_LIGHT);
+    part.restart = 1'b1;
+    part.loop = 1'b1;
+    part.wrap = 1;
+    segments.push_back(part);
+    start_play();
+    ring_reset_pulse(4);
+    wait_ring_out_of_reset();
+    ring_idle(1);
+    ring_write(ADDRESS_THRESHOLD, 8'h06);
+    expect_register(ADDRESS_THRESHOLD, 8'h06);
+    ring_idle(20);
+    ring_write(ADDRESS_SNAPSHOT, 8'h01);
+    wait_snapshot(snapshot_write_time, cleared_in_reset, cleared_time);
+    check_snapshot_copy(snapshot_write_time, flagged_at_request, cleared_in_reset, cleared_time, 1'b0,
+                        "snapshot before scan shift");
+    while (clk_cycles < start_cycle + 1500) begin
+      ring_idle(1);
+    end
+
+    // shift, both clocks at 10 ns
+    @(posedge clk);
+    segments.delete();
+    play_active = 1'b0;
+    play_done = 1'b1;
+    clk_armed = 1'b0;
+    ring_armed = 1'b0;
+    junk_mode = 1'b1;
+    ring_random_input = 1'b1;
+    scan_en = 1'b1;
+    period_ns = RING_PERIOD;
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    repeat (400) begin
+      @(negedge clk);
+      scan_in = 16'($urandom);
+      ring_scan_in = 1'($urandom);
+    end
+
+    // func again, then both resets
+    @(posedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    ring_scan_in = 1'b0;
+    period_ns = run_period;
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    fork
+      begin
+        ring_reset_pulse(4);
+        ring_random_input = 1'b0;
+      end
+      begin
+        request_clk_reset(4);
+        junk_mode = 1'b0;
+      end
+    join
+    ring_idle(1);
+    wait_ring_out_of_reset();
+    wait_clk_out_of_reset();
+    ring_idle(2);
+
+    // registers, then a case with its counts
+    expect_register(ADDRESS_ID, 8'hA5);
+    expect_register(ADDRESS_THRESHOLD, 8'h02);
+    expect_register(ADDRESS_SNAPSHOT, 8'h00);
+    expect_counter("FLAGGED", ADDRESS_FLAGGED, 0);
+    ring_write(ADDRESS_THRESHOLD, 8'h03);
+    expect_register(ADDRESS_THRESHOLD, 8'h03);
+    play_case(HOLD_LIGHT);
+    wait_drained();
+    check_counters(1, 3);
+  endtask
+
   task automatic run_ring();
     int values [6] = '{0, 4, 1, 7, 3, 5};
     segment_t part;
-    max_cycles = 14000;
+    max_cycles = 16000;
     load_case("workload");
     begin_run();
     ring_idle(8);
@@ -1515,6 +1601,8 @@ module reuss_fec_tb;
     // two requests back to back are merged
     ring_write(ADDRESS_SNAPSHOT, 8'h01);
     check_counters(2, -1);
+
+    shift_in_traffic();
     finish_pass(1'b1);
   endtask
 
@@ -1789,11 +1877,77 @@ module reuss_fec_tb;
     end
   endtask
 
+  // time from the last rising clk edge to a given time, in ps
+  function automatic int clk_phase_ps(input realtime at);
+    longint distance;
+    longint period;
+    distance = longint'((at - edge_time) * 1000.0);
+    period = longint'(period_ns * 1000.0);
+    return int'(distance % period);
+  endfunction
+
+  function automatic int phase_bin(input realtime at);
+    return clk_phase_ps(at) * PHASE_BINS / int'(period_ns * 1000.0);
+  endfunction
+
+  // A minimum clk reset at an offset after a SNAPSHOT write whose data byte meets clk at
+  // a chosen phase. Ring edges move 0.221 ns against clk per ring cycle, so a few idle
+  // ring cycles reach every bin.
+  task automatic phase_iteration(input int bin, input int offset);
+    bit cleared_in_reset;
+    realtime cleared_time;
+    int phase;
+    int idle;
+    string what;
+
+    // A write started on a falling ring edge takes its data byte 4.5 ring cycles later.
+    idle = 0;
+    while (phase_bin($realtime + 4.5 * RING_PERIOD) != bin) begin
+      ring_idle(1);
+      idle++;
+      if (idle > 8) begin
+        bench_error($sformatf("no ring edge found in clk phase bin %0d", bin));
+      end
+    end
+
+    phase = 0;
+    fork
+      begin
+        @(snapshot_written);
+        phase = clk_phase_ps(snapshot_write_time);
+        if (phase * PHASE_BINS / int'(period_ns * 1000.0) != bin) begin
+          bench_error($sformatf("SNAPSHOT data byte taken %0d ps after a clk edge, outside bin %0d", phase, bin));
+        end
+        repeat (offset) @(posedge clk);
+        rst_request = 4;
+      end
+      ring_write(ADDRESS_SNAPSHOT, 8'h01);
+    join
+    what = $sformatf("clk reset of 4 cycles, %0d clk cycles after a SNAPSHOT write %0d ps after a clk edge",
+                     offset, phase);
+    wait_snapshot(snapshot_write_time, cleared_in_reset, cleared_time);
+    check_snapshot_copy(snapshot_write_time, flagged_at_request, cleared_in_reset, cleared_time, 1'b1, what);
+  endtask
+
+  // rst_n in each clk cycle of a snapshot, from the write until busy clears, at each
+  // bin of the clk phase against the ring edge that takes the write
+  task automatic phase_resets();
+    int cycles;
+    cycles = int'($ceil(6.0 * RING_PERIOD / period_ns));
+    ring_idle(1);
+    ring_write(ADDRESS_THRESHOLD, 8'h03);
+    for (int bin = 0; bin < PHASE_BINS; bin++) begin
+      for (int offset = 0; offset < cycles; offset++) begin
+        phase_iteration(bin, offset);
+      end
+    end
+  endtask
+
   task automatic run_cross_resets();
     int values [7] = '{5, 0, 6, 1, 4, 7, 3};
     int step;
     segment_t part;
-    max_cycles = 160000;
+    max_cycles = 260000;
 
     // random start, then both resets at minimum length
     rst_n = 1'b1;
@@ -1855,6 +2009,7 @@ module reuss_fec_tb;
       step++;
     end
     transfer_resets();
+    phase_resets();
 
     stop_play();
     wait_drained();
