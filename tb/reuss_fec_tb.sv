@@ -1486,6 +1486,26 @@ module reuss_fec_tb;
     expect_counters_zero();
   endtask
 
+  // Both resets at minimum length out of an arbitrary state, then the reset values
+  task automatic resets_after_junk();
+    fork
+      begin
+        ring_reset_pulse(4);
+        ring_random_input = 1'b0;
+      end
+      begin
+        request_clk_reset(4);
+        junk_mode = 1'b0;
+      end
+    join
+    ring_idle(1);
+    wait_ring_out_of_reset();
+    wait_clk_out_of_reset();
+    ring_idle(2);
+    expect_register(ADDRESS_ID, 8'hA5);
+    expect_register(ADDRESS_THRESHOLD, 8'h02);
+  endtask
+
   // Scan shift with traffic running. The state is arbitrary after it, so the east and
   // ring checks stay off until both resets have acted, as after power-up.
   task automatic shift_in_traffic();
@@ -1544,24 +1564,9 @@ module reuss_fec_tb;
     ring_scan_in = 1'b0;
     period_ns = run_period;
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
-    fork
-      begin
-        ring_reset_pulse(4);
-        ring_random_input = 1'b0;
-      end
-      begin
-        request_clk_reset(4);
-        junk_mode = 1'b0;
-      end
-    join
-    ring_idle(1);
-    wait_ring_out_of_reset();
-    wait_clk_out_of_reset();
-    ring_idle(2);
+    resets_after_junk();
 
     // registers, then a case with its counts
-    expect_register(ADDRESS_ID, 8'hA5);
-    expect_register(ADDRESS_THRESHOLD, 8'h02);
     expect_register(ADDRESS_SNAPSHOT, 8'h00);
     expect_counter("FLAGGED", ADDRESS_FLAGGED, 0);
     ring_write(ADDRESS_THRESHOLD, 8'h03);
@@ -1956,22 +1961,7 @@ module reuss_fec_tb;
     ring_random_input = 1'b1;
     repeat (30) @(posedge clk);
     rst_control = 1'b1;
-    fork
-      begin
-        ring_reset_pulse(4);
-        ring_random_input = 1'b0;
-      end
-      begin
-        request_clk_reset(4);
-        junk_mode = 1'b0;
-      end
-    join
-    ring_idle(1);
-    wait_ring_out_of_reset();
-    wait_clk_out_of_reset();
-    ring_idle(2);
-    expect_register(ADDRESS_ID, 8'hA5);
-    expect_register(ADDRESS_THRESHOLD, 8'h02);
+    resets_after_junk();
 
     // traffic that restarts from its first slot after every clk reset
     load_case("alternate");
