@@ -1,5 +1,6 @@
 # Clock tree finish and timing repair after it
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] clock_groups.tcl]
 set buffer_master BUFx8_ASAP7_75t_L
 
@@ -34,6 +35,76 @@ proc slow_arrival {pin} {
 # tree is built, so the constraints are read again here.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Stranded tree buffers
+# The tree builder can legalize a buffer of a gate's subtree far from every
+# one of its loads: in run final-13 staging group 11's west buffer stood
+# right of bank 4, 104 to 138 um from its four cluster buffers, and the
+# routed wire made those 42 registers 77 ps later than the mean, where the
+# placement estimate read 10. Such a buffer moves a fifth of the way from
+# its loads' centre back to its driver, and out of any macro and its halo.
+set stranded_reach [expr {60.0 * $units}]
+set stranded_halo [expr {3.0 * $units}]
+set stranded_moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set output [$inst getFirstOutput]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$output getAvgXY] ok buffer_x buffer_y
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set nearest ""
+    foreach pin [[$output getNet] getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        lassign [$pin getAvgXY] ok x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0 || $nearest <= $stranded_reach} {
+        continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set x [expr {round($sum_x / $count * 0.8 + $driver_x * 0.2)}]
+    set y [expr {round($sum_y / $count * 0.8 + $driver_y * 0.2)}]
+    foreach macro_inst [$block getInsts] {
+        if {![[$macro_inst getMaster] isBlock]} {
+            continue
+        }
+        set macro [$macro_inst getBBox]
+        if {$x > [$macro xMin] - $stranded_halo && $x < [$macro xMax] + $stranded_halo
+                && $y > [$macro yMin] - $stranded_halo && $y < [$macro yMax] + $stranded_halo} {
+            if {$x - [$macro xMin] < [$macro xMax] - $x} {
+                set x [expr {[$macro xMin] - $stranded_halo - 2 * $units}]
+            } else {
+                set x [expr {[$macro xMax] + $stranded_halo}]
+            }
+        }
+    }
+    puts [format "Stranded buffer %s: nearest load %.1f um away, moved from %.1f %.1f to %.1f %.1f" \
+        [$inst getName] [expr {$nearest / $units}] [expr {$buffer_x / $units}] [expr {$buffer_y / $units}] \
+        [expr {$x / $units}] [expr {$y / $units}]]
+    $inst setLocation $x $y
+    incr stranded_moved
+}
+puts "Stranded tree buffers moved: $stranded_moved"
 estimate_parasitics -placement
 
 # SRAM clock branch
@@ -85,7 +156,6 @@ if {[llength $taps] == 0} {
     error "no ungated tree node for the SRAM clock branch"
 }
 
-set units [$block getDbUnitsPerMicron]
 set sram_buffers {}
 foreach pin $::sram_clock_pins {
     set box [$pin getBBox]
