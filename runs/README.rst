@@ -6,7 +6,7 @@ One row for each flow run that decided something. Slack and area are at
 the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF
 with 8 ps. Runs use eight threads, except final-3 to final-11, which use
 twelve, and cts-9 and cts-10 (its global route too), which use three, and cts-12 to cts-15, which use six, and power-1 and power-2, which use
-three, and power-3 and power-4, which use eleven; final-12 uses eight. Records of the
+three, and power-3 and power-4, which use eleven; final-12 to final-14 use eight. Records of the
 runs are the ``.rst`` files beside this one.
 
 .. list-table::
@@ -314,6 +314,34 @@ runs are the ``.rst`` files beside this one.
      - 55,841 placed cells, 5,350 hold cells; own clock check skew
        71.8 ps at SS and 47.3 ps at FF over every sink, SRAMs included
      - 9,301 (sign-off)
+   * - final-13
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clone of the main
+       checkout: flow at 8b13102 (snapshot copy at the check edge),
+       sign-off at 0351bbe, eight threads pinned
+     - 0 (worst slack +10.9, sign-off)
+     - 0
+     - +3.0 (sign-off); SIGNOFF OPEN with 27 classes passing and the
+       power goal open (93.829 mW); own clock check missed: skew 107.6
+       ps at SS and 96.4 ps at FF, from staging group 11's stranded west
+       tree buffer
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 55,583 placed cells, 5,190 hold cells
+     - 9,256 (sign-off)
+   * - final-14
+     - final-13's placement, then the tree stage with the stranded-buffer
+       step and ``make signoff SIGNOFF_FLAGS=--record`` at 28a21ae,
+       eight threads pinned
+     - 0 (worst slack +18.3, sign-off)
+     - 0
+     - +0.5 (sign-off); SIGNOFF OPEN with 27 classes passing and the
+       power goal open (93.726 mW); own clock check: skew 79.0 ps at SS
+       and 56.2 ps at FF met, two port registers 30.1 and 31.9 ps after
+       the mean at SS against the plan's 30
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 55,451 placed cells, 5,048 hold cells
+     - 9,245 (sign-off)
 
    * - power-1
      - tree stage and global route on final-10's placement: clusters for
@@ -350,8 +378,10 @@ Cell counts leave out the six macros, taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``), which rewrites
-each figure's row; every row now holds run final-12's value
-(``excerpts/signoff_final12.txt``). Run final-10's values
+each figure's row; every row now holds run final-14's value
+(``excerpts/signoff_final14.txt``). Final-13 and final-12 wrote theirs
+before it (``excerpts/signoff_final13.txt``,
+``excerpts/signoff_final12.txt``). Run final-10's values
 (``excerpts/signoff_final10.txt``) were written again unchanged by
 final-11 (``excerpts/signoff_final11.txt``); final-4e's values, which final-6 and
 final-7 wrote again unchanged, are in ``excerpts/signoff_final4.txt``,
@@ -399,10 +429,20 @@ fail once on a bad input.
        clock pin moved onto the clock port's net misses (325.7 ps at SS)
    * - hold-register assertion in ``rtl/event_counters.sv``, run by the
        bench on RTL
-     - the counters' hold registers change only at a snapshot strobe:
-       all 16 runs pass on 86c44fc
+     - the counters' hold registers change only at a snapshot strobe in
+       ``func``: all 16 items pass on 86c44fc and on 0351bbe, whose run
+       ``ring`` adds a scan shift in mid-traffic
      - the hold registers reset by ``rst_n`` again: runs
-       ``cross_resets`` and ``ring_resets`` fail
+       ``cross_resets`` and ``ring_resets`` fail; the check armed through
+       the scan shift, as before fc47f98: run ``ring`` fails
+   * - copy assertion in ``rtl/reuss_fec.sv``, run by the bench on RTL
+     - the counter copies never load within one ``clk`` cycle of a change
+       of the hold registers: all 16 items pass on 0351bbe, whose run
+       ``cross_resets`` puts ``rst_n`` in each ``clk`` cycle of a snapshot
+       at four ``clk`` phases
+     - the copy taken at the edge that drops the request, as before
+       fc47f98: run ``cross_resets`` fails
+       (``excerpts/snapshot_copy_check.txt``)
    * - ``scripts/check_floorplan.tcl``
      - clean: 53.1% at the floorplan, 2:3 outline, macro rows and
        orientation, pins by edge and layer, 17 chains
@@ -432,10 +472,12 @@ RTL freeze
 
 The RTL is frozen at commit ea56665. After this point an RTL change
 needs a reason from a report, a review or a failing test. The one
-change since is commit 86c44fc, which takes the reset off the counters'
-hold registers so that a ``clk`` reset cannot tear a snapshot that the
-ring side is copying (``closure.rst``, section Snapshot mend and SRAM
-skew). The frozen netlist has 17,493 um2 of cells and macros at the
+changes since are commit 86c44fc, which takes the reset off the
+counters' hold registers, and commit fc47f98, which moves the ring
+side's copy of them to the handshake's check edge, so that a ``clk``
+reset cannot tear a snapshot that the ring side is copying
+(``closure.rst``, sections Snapshot mend and SRAM skew, and Snapshot
+copy at the check edge). The frozen netlist has 17,493 um2 of cells and macros at the
 floorplan (scan flops included), so 52% utilization at 2:3 gives a core
 of 224.640 x 149.850 um (33,662 um2, 149.850 being the nearest row to
 2:3) and, with four rows of margin, a die of 226.800 x 152.010 um
