@@ -12,16 +12,19 @@ in every cycle are given in the Reuss-FEC interface specification. These
 notes cover what the top-level team needs beyond that to place, connect
 and time the block.
 
-Every figure that the top uses below comes from run final-12:
-``make signoff SIGNOFF_FLAGS=--record`` of commit 358037c on eight
-threads, from synthesis through the post-route ECO stage, GDS, the
-views, the sign-off run and the project's own checks, followed by
-``make figures`` on the same build folder, which reads the final
-database, the run's sign-off outputs and its checks
-(``runs/excerpts/figures_final12.txt``). Sign-off's verdict on final-12
-is SIGNOFF OPEN: every check passes at SS, TT and FF in both modes, and
-only the project's own power goal is open. The block's netlist is equal
-to the RTL, its 24 gate-level runs pass, and every own check passes.
+Every figure that the top uses below comes from run final-14:
+``make signoff SIGNOFF_FLAGS=--record`` of commit 28a21ae on eight
+threads, from the tree stage through the post-route ECO stage, GDS, the
+views, the sign-off run and the project's own checks, on the placement
+of run final-13 (same content), followed by ``make figures`` on the
+same build folder, which reads the final database, the run's sign-off
+outputs and its checks (``runs/excerpts/figures_final14.txt``).
+Sign-off's verdict on final-14 is SIGNOFF OPEN: every check passes at
+SS, TT and FF in both modes, and only the project's own power goal is
+open. The block's netlist is equal to the RTL and its 24 gate-level runs
+pass. Every own check passes except the clock check's port-register
+target of the plan at SS, which two registers miss by 0.1 and 1.9 ps
+(sign-off's port-register limit passes).
 Release 1.1 (run final-11, commit 483bb09) has its figures in its own
 copy of these notes. The history of the views, at the end, names the runs of
 its own trials.
@@ -32,7 +35,7 @@ Outline and pins
 The block is a rectangle of 226.800 by 152.010 um with its origin at the
 lower left corner. This outline was frozen with the RTL. The core is
 inset by 1.080 um on every side, which leaves 224.640 by 149.850 um.
-Pin positions below are the centres of the pin shapes in final-12's
+Pin positions below are the centres of the pin shapes in final-14's
 final database.
 
 All signal pins sit on the die edge and reach 0.5 um into the block.
@@ -121,7 +124,7 @@ Clocks and port budgets
 
 Every budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin, and that arrival depends on the edge
-at the pin. The table gives final-12's figures.
+at the pin. The table gives final-14's figures.
 
 .. list-table::
    :header-rows: 1
@@ -132,21 +135,21 @@ at the pin. The table gives final-12's figures.
      - FF, BUFx2 driver
      - FF, ideal edge
    * - ``clk``
-     - 387.0 ps
-     - 337.5 ps
-     - 220.5 ps
-     - 203.4 ps
+     - 376.0 ps
+     - 326.0 ps
+     - 212.9 ps
+     - 195.7 ps
    * - ``ring_clk``
-     - 189.7 ps
-     - 150.3 ps
-     - 105.7 ps
-     - 90.1 ps
+     - 189.3 ps
+     - 150.1 ps
+     - 105.5 ps
+     - 89.9 ps
 
 The driver's figures are read with the block's constraints as sign-off
 reads them, and the ideal edge's are the view check's flat timing, which
 is how the Liberty views count. A slow edge at the clock pin delays every
 register, so the top should drive ``clk`` with a strong buffer close to
-the pin. The tree's insertion delay is 50 ps shorter at SS than in
+the pin. The tree's insertion delay is 61 ps shorter at SS than in
 release 1.1 (437.2 ps with the driver), because the registers of every
 clock gate hang on cluster buffers of their own and the tree has no
 dummy loads.
@@ -161,7 +164,7 @@ All inputs are constrained with a BUFx2_ASAP7_75t_R driver and all
 outputs with a 10 fF load. The uncertainty is 27 ps for setup and 8 ps
 for hold, and cells and nets take 5% early and late derates. The margin
 columns give the worst slack left inside each budget in ``func``, from
-flat timing of final-12's final database and SPEF at each corner with
+flat timing of final-14's final database and SPEF at each corner with
 the block's constraints as sign-off reads them, drivers included and
 port delays counted from the mean arrival (``make figures``).
 
@@ -178,51 +181,51 @@ port delays counted from the mean arrival (``make figures``).
      - clk
      - input 320 / 0 ps
      - input 4 / 0 ns
-     - 190 / 44 ps
-     - 370 / 12 ps
+     - 194 / 52 ps
+     - 361 / 18 ps
    * - ``east_data``, ``east_flag``, ``east_valid``
      - clk
      - output 440 / 0 ps
      - output 4 / 0 ns
-     - 184 / 85 ps
-     - 302 / 38 ps
+     - 181 / 86 ps
+     - 299 / 40 ps
    * - ``scan_in``
      - clk
      - input 320 / 0 ps
      - input 4 / 0 ns
-     - 217 / 53 ps
-     - 387 / 17 ps
+     - 209 / 45 ps
+     - 384 / 15 ps
    * - ``scan_out``
      - clk
      - output 440 / 0 ps
      - output 4 / 0 ns
-     - 182 / 102 ps
-     - 292 / 47 ps
+     - 160 / 94 ps
+     - 291 / 43 ps
    * - ``ring_in_data``, ``ring_in_valid``, ``ring_scan_in``
      - ring_clk
      - input 4 / 0 ns
      - input 4 / 0 ns
-     - 5,470 / 53 ps
-     - 5,727 / 18 ps
+     - 5,534 / 45 ps
+     - 5,764 / 15 ps
    * - ``ring_out_data``, ``ring_out_valid``, ``ring_scan_out``
      - ring_clk
      - output 4 / 0 ns
      - output 4 / 0 ns
-     - 5,833 / 97 ps
-     - 5,903 / 50 ps
+     - 5,815 / 109 ps
+     - 5,893 / 53 ps
    * - ``rst_n``
      - none
      - at most 889 ps to its synchronizer, input delay of 320 ps
        included, no hold check
      - at most 10 ns
-     - 82 ps / none
-     - 297 ps / none
+     - 94 ps / none
+     - 305 ps / none
    * - ``ring_rst_n``
      - none
      - at most 10 ns to its synchronizer, input delay of 4 ns
        included, no hold check
      - at most 10 ns
-     - 5,741 ps / none
+     - 5,737 ps / none
      - 5,857 ps / none
    * - ``scan_en``
      - none
@@ -231,14 +234,14 @@ port delays counted from the mean arrival (``make figures``).
      -
      -
 
-The hold margins at FF are small (12 to 50 ps). The earliest data from
+The hold margins at FF are small (15 to 53 ps). The earliest data from
 the DSP and from the ring neighbour must therefore change no earlier
 than the block's mean register arrival, as the minimum delay of 0
 states.
 
 The ``rst_n`` bound ignores clock latency, while its input delay counts
-from the mean register arrival like every other input, so the 387 ps of
-insertion delay at SS come out of the reset's 889 ps and leave 82 ps.
+from the mean register arrival like every other input, so the 376 ps of
+insertion delay at SS come out of the reset's 889 ps and leave 94 ps.
 In the top's own terms the reset must reach the pin within 845 ps of
 the clock edge at the ``clk`` pin at SS, the Liberty arc below.
 
@@ -358,7 +361,7 @@ flow puts a buffer at every output pin, each ``scan_out`` and
 functional logic. No chain
 ends on the first stage of a synchronizer, which is always followed by
 its own second stage, and the ring chain ends on a register of the
-counter snapshot. The chain lengths are those of final-12's scan shift
+counter snapshot. The chain lengths are those of final-14's scan shift
 simulation on its final database.
 The kit's scan flop (SDFH) has only an inverted output, so each flop
 inverts. A chain of odd length returns its input inverted, so chain 2
@@ -375,8 +378,8 @@ has 11, from x = 5.68 um to x = 221.68 um. The M8 straps below them run
 the full width and are pins as well (7 per net, VDD from y = 4.7 um and
 VSS from y = 2.5 um). The top connects to the M9 straps.
 
-On the bench's workload at TT the block draws 94.0 mW, which is
-134.3 mA on each rail at 0.7 V. The table splits it by the cell
+On the bench's workload at TT the block draws 93.7 mW, which is
+133.9 mA on each rail at 0.7 V. The table splits it by the cell
 census's groups (sign-off's power of each instance).
 
 .. list-table::
@@ -387,37 +390,37 @@ census's groups (sign-off's power of each instance).
      - mW
    * - SRAM, from its Liberty view
      - 6
-     - 19.96
+     - 20.00
    * - SRAM, added by the limits (3 mW a macro)
      -
      - 18.00
    * - Flops
      - 14,102
-     - 27.96
+     - 28.00
    * - Clock tree buffers
-     - 1,763
-     - 12.68
+     - 1,749
+     - 12.63
    * - Other logic
-     - 33,321
-     - 13.30
+     - 33,245
+     - 13.12
    * - Hold cells
-     - 5,350
-     - 1.09
+     - 5,048
+     - 0.99
    * - Port buffers
-     - 1,067
+     - 1,069
      - 0.52
    * - Clock gates
      - 238
      - 0.47
    * - Total
      -
-     - 93.99
+     - 93.73
 
 Each SRAM is taken at 6.3 mW against the specification's 3 mW, so the
 SRAM share of power and IR drop is an estimate.
 
 Static IR drop inside the block, fed at every M9 pin shape with ideal
-supplies, is 1.62% on VDD (11.4 mV) and 1.91% on VSS (13.4 mV) at
+supplies, is 1.56% on VDD (10.9 mV) and 1.65% on VSS (11.5 mV) at
 0.7 V. The top's own drop to the block's M9 pins adds to it, so the top
 has about 1% of each rail left for its share of the chip's IR budget.
 
@@ -558,10 +561,10 @@ are compared at every port in ``func`` and at the scan ports in
 ``shift``, ``rst_n`` and ``ring_rst_n`` included, whose hold must be
 absent on both sides. ``scan_en`` is held constant and is not compared.
 
-The check ends with VIEWS PASS or VIEWS FAIL. On run final-12's own views
-it passes, with the largest difference 2.0 ps at SS (``east_data[15]``)
-and 0.8 ps at FF (``east_data[82]``), and both resets equal to flat
-timing (``runs/excerpts/figures_final12.txt``). On release 1.1's views
+The check ends with VIEWS PASS or VIEWS FAIL. On run final-14's own views
+it passes, with the largest difference 1.9 ps at SS (``east_data[131]``)
+and 0.8 ps at FF (``east_data[88]``), and both resets equal to flat
+timing within 0.1 ps (``runs/excerpts/figures_final14.txt``). On release 1.1's views
 (final-11) it passed with 2.0 ps and 0.9 ps.
 
 How the views came to agree
@@ -633,13 +636,13 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Figure (final-12)
+     - Figure (final-14)
      - What it means for the top
    * - SRAM power and timing
      - 6.3 mW a macro in power and IR drop; typical-only timing
      - internal figures through the SRAMs are estimates
    * - ``rst_n`` budget
-     - 82 ps of the 889 ps bound left at SS with the driver, since the
+     - 94 ps of the 889 ps bound left at SS with the driver, since the
        input delay counts from the mean register arrival
      - the reset must reach the pin within 845 ps of the ``clk`` edge
        at the pin at SS

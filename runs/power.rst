@@ -307,3 +307,9 @@ The tree and its dummy loads give back 6.1 mW, and the rest moves by
 less than 0.2 mW. Worst setup slack is +10.5 ps at SS, under release
 1.1's +15.1 ps, on a path whose endpoint carries a hold cell at its D
 pin. No further power step was tried after this run.
+
+Runs final-13 and final-14, which carry the snapshot crossing's mend and
+the tree stage's stranded-buffer step, read 93.829 and 93.726 mW with
+the same split within 0.2 mW a group: final-14's tree has 1,749 cells at
+12.63 mW, and its 5,048 hold cells take 0.99 mW
+(``excerpts/figures_final14.txt``).

@@ -11,16 +11,20 @@ block at 1.125 GHz with six 64x256 SRAM macros.
 
 Release 1.1 is commit 483bb09. Its release run is final-11, and the
 release notes (`doc/release_notes.rst`) list its views and checksums.
-Since then the counters' hold registers have lost their reset, so that a
-`rst_n` during a snapshot can no longer tear the copy, the six SRAM clock
-pins count in the 80 ps skew, and the tree stage saves power
-(`runs/power.rst`). Every figure below is from run final-12 of commit
-358037c, and the integration notes (`doc/integration.rst`) give its pins,
-clocks, budgets and power for the top. There is no release of it yet.
+Since then the counters' hold registers have lost their reset and the
+ring side copies them at the handshake's check edge, several `clk`
+cycles after their last possible load, so that a `rst_n` during a
+snapshot gives either the counts from before the reset or those since
+it, never a mix. The six SRAM clock pins count in the 80 ps skew, the
+tree stage saves power (`runs/power.rst`) and moves any tree buffer
+stranded far from its loads. Every figure below is from run final-14 of
+commit 28a21ae, and the integration notes (`doc/integration.rst`) give
+its pins, clocks, budgets and power for the top. There is no release of
+it yet.
 
 ![Routed layout](runs/route.png)
 
-Run final-12's final database, drawn by `flow/image.tcl`, with the cells
+Run final-14's final database, drawn by `flow/image.tcl`, with the cells
 coloured by unit:
 
 | Colour | Unit |
@@ -36,70 +40,83 @@ coloured by unit:
 
 ## Targets and results
 
-Run final-12 is `make signoff SIGNOFF_FLAGS=--record` of commit 358037c
+Run final-14 is `make signoff SIGNOFF_FLAGS=--record` of commit 28a21ae
 on eight threads pinned to eight cores, through the own checks, then
-`make figures` on the same build folder. Its stages up to global route
-were built first from the same content, also on eight threads, to judge
-the tree (`runs/closure.rst`, section Snapshot mend and SRAM skew). The
+`make figures` on the same build folder. Its synthesis and placement are
+those of run final-13 (commit 8b13102, the same flow inputs up to
+placement), and its tree stage and global route were run first from the
+same content to judge the tree (`runs/closure.rst`, section Snapshot
+copy at the check edge). The
 SRAM has a typical-only timing view, so paths through it, and the SRAM
 share of power and IR drop, are estimates.
 
-| Target | Specification | Measured (final-12) | Status |
+| Target | Specification | Measured (final-14) | Status |
 |---|---|---|---|
 | Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`, RTL) | met |
 | Latency | fixed, at most 100 enabled cycles | 85 for every beat | met |
 | Bit-exact against the model | every east output in every cycle | 24 of 24 gate-level runs pass on the final netlist | met |
 | Equivalence | final netlist equal to synthesis and RTL | equal | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 96.7% and 90% of mutants, survivors 8, 90 and 105 argued in the review table | met |
-| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +10.5 ps | met |
-| Hold | 8 ps uncertainty, SS and FF | +5.9 ps at FF (an SRAM input), +32.7 ps at SS | met |
+| Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +18.3 ps | met |
+| Hold | 8 ps uncertainty, SS and FF | +0.5 ps at FF (an input register to its staging register), +26.6 ps at SS | met |
 | Utilization, outline | 52% to start, 2:3, die 34,476 um2 | 52.0% at the floorplan; die 226.800 x 152.010 um | met |
-| Cells | about 50,000 placed | 55,841 placed cells, 5,350 of them hold cells | over plan by the hold cells |
-| Clock slew | 60 ps at TT | worst 38.1 ps | met |
-| Skew | 80 ps over every `clk` sink, SRAM clock pins included (own clock check) | 71.8 ps at SS, 47.3 ps at FF | met |
-| Port registers | 30 ps from the mean (plan); 44.45 ps (sign-off) | -25.2 to +18.8 ps at SS, -14.8 to +11.5 ps at FF | met |
-| SRAM clock | 15 to 40 ps ahead of the mean at SS on the flow's estimate; the plan's 45 ps at FF does not fit the skew target | 7.9 to 43.1 ps ahead at SS, 6.7 to 27.5 ps at FF; no hold cell on SRAM inputs | met |
-| Slew, port buffers | Liberty's limits; a buffer at each port | worst 289 ps at SS (limit 320); every output buffered | met |
+| Cells | about 50,000 placed | 55,451 placed cells, 5,048 of them hold cells | over plan by the hold cells |
+| Clock slew | 60 ps at TT | worst 38.5 ps | met |
+| Skew | 80 ps over every `clk` sink, SRAM clock pins included (own clock check) | 79.0 ps at SS, 56.2 ps at FF | met |
+| Port registers | 30 ps from the mean (plan); 44.45 ps (sign-off) | -28.6 to +31.9 ps at SS, -16.7 to +18.6 ps at FF; sign-off reads +31.9 ps at SS | plan missed by two read-capture registers at SS (+30.1, +31.9 ps); sign-off met |
+| SRAM clock | 15 to 40 ps ahead of the mean at SS on the flow's estimate; the plan's 45 ps at FF does not fit the skew target | 8.7 to 30.1 ps ahead at SS, 8.3 to 20.3 ps at FF; no hold cell on SRAM inputs | met |
+| Slew, port buffers | Liberty's limits; a buffer at each port | worst 299 ps at SS (limit 320); every output buffered | met |
 | Routing, DRC, LVS | no violation; connectivity clean | router, DRC and LVS items pass | met |
-| IR drop, power | 3% a rail | VDD 1.62%, VSS 1.91%; 94.0 mW at TT on the workload | met |
-| Hand-off views | Liberty within 5 ps of flat timing | VIEWS PASS: worst 2.0 ps at SS, 0.8 ps at FF, resets included; GDS on the kit's layers only | met |
+| IR drop, power | 3% a rail | VDD 1.56%, VSS 1.65%; 93.7 mW at TT on the workload | met |
+| Hand-off views | Liberty within 5 ps of flat timing | VIEWS PASS: worst 1.9 ps at SS, 0.8 ps at FF, resets included; GDS on the kit's layers only | met |
 | Sign-off | SIGNOFF PASS at SS and FF | SIGNOFF OPEN: 27 classes pass with the lock, and the project's own power goal is open | open |
 
 ## Signed off and open
 
-Sign-off's verdict on final-12 is **SIGNOFF OPEN**. Every item of every
+Sign-off's verdict on final-14 is **SIGNOFF OPEN**. Every item of every
 class passes at SS, TT and FF in both modes, with the targets and the
 locked limits unchanged and the lock compared, except the project's own
 goal of at most 89.9 mW at TT on the workload (10% under release 1.1's
-99.88 mW, in `signoff/reuss_fec.toml`), which reads 93.985 mW and stands
-in `signoff/pending`. So final-12 is not signed off. Release 1.1
+99.88 mW, in `signoff/reuss_fec.toml`), which reads 93.726 mW and stands
+in `signoff/pending`. So final-14 is not signed off. Release 1.1
 (final-11) was signed off with SIGNOFF PASS before that goal existed.
-The own checks of final-12 pass: the four-state simulation, the scan
+Of the own checks of final-14, the four-state simulation, the scan
 shift simulation (16 chains of 868 or 869 flops, ring chain 208), the
-threshold-voltage share (SLVT 4.8%), the clock check at SS and FF, the
-floorplan check and the view check.
+threshold-voltage share (SLVT 4.6%), the floorplan check and the view
+check pass. The clock check meets every target at FF and the skew at SS,
+and misses the plan's port-register target at SS (below).
 
 Open and noted:
 
-- Power: 93.985 mW against the goal of 89.9 mW. The tree stage puts
+- Power: 93.726 mW against the goal of 89.9 mW. The tree stage puts
   every gate's registers into clusters that the tree builder leaves
   alone and builds no dummy loads, which gave back 6.1 mW in the tree.
   Taking out the buffers below the gates read 3 mW more in a trial but
   missed the clock check (`runs/power.rst`).
-- The worst hold path at FF ends on an SRAM input (+5.9 ps), since the
-  SRAMs are now clocked only 6.7 to 27.5 ps ahead at FF to meet the
-  skew target.
+- Port registers at SS: two read-capture registers of the LLR buffer
+  (`u_llr_buffer.u_captured`, groups 2 and 6) are clocked 30.1 and
+  31.9 ps after the mean, against the plan's 30 ps. Sign-off's limit of
+  44.45 ps passes. No fix has been tried yet.
+- Hold at FF is +0.5 ps, on a path from an input register of LLR group 11
+  to its staging register. The tree step that moves the group's stranded
+  buffer clocks those registers earlier than before, and the post-route
+  ECO stage leaves a database alone once hold is not negative. A top's
+  flat timing may read a few ps worse.
+- Skew at SS is 79.0 ps against the 80 ps target, with 1 ps to spare.
 - The SRAM's power (3.3 mW from its Liberty view plus the 3 mW that the
   limits add) and its typical-only timing are estimates.
-- 5,350 hold cells take the placed count 12% over the planned 50,000.
+- 5,048 hold cells take the placed count 11% over the planned 50,000.
 - The sign-off DRC samples 74 of the die's 368 windows.
 - Three mutant survivors (8, 90, 105) are argued in the review table,
   not killed.
-- The torn snapshot needs a hold-register path shorter than the
-  acknowledge path, which zero-delay simulation cannot show. The test
-  is an assertion in `rtl/event_counters.sv` that the hold registers
-  change only at a snapshot strobe. It fails in two bench runs when the
-  old reset is put back (`runs/excerpts/snapshot_hold_check.txt`).
+- A torn snapshot needs unequal path delays, which zero-delay simulation
+  cannot show. The tests are two assertions: the counter copies never
+  load within one `clk` cycle of a change of the hold registers
+  (`rtl/reuss_fec.sv`), and the hold registers change only at a
+  snapshot strobe in `func` (`rtl/event_counters.sv`). Run
+  `cross_resets` puts `rst_n` in each `clk` cycle of a snapshot at four
+  `clk` phases and run `ring` shifts scan in mid-traffic. Each fails on
+  the design before the mend (`runs/excerpts/snapshot_copy_check.txt`).
 
 ## Tools
 
@@ -127,4 +144,10 @@ flat timing across a hierarchy does not apply.
 Everything runs on eight threads unless `NUM_CORES` says otherwise, and
 results repeat at a fixed thread count. `build/` is not committed, and a
 clean checkout rebuilds every result from the committed files. Run
-records, trials and the runs table are in `runs/`.
+records, trials and the runs table are in `runs/`. The trial patches and
+probes in `runs/trials/` are outside the build and CI. They apply at the
+commits named with them in the run records: cts-9 and cts-10 to
+`flow/cts.tcl` of 5381324, cts-11 is commit bf40fee's change against
+8b84881, `gate_tree_bypass.tcl` stood ahead of "Clocks propagated" in
+`flow/cts.tcl` of a3a9536, and each probe runs at the commit that added
+it (d16de04, 2ce7e9d and 28a21ae).
