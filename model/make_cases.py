@@ -14,6 +14,7 @@ import reuss_fec_model as model
 
 WEAK_RATE = 0.03
 ATTEMPTS = 400
+CHECK_BIT_ATTEMPTS = 4000
 NOISE_MIX = (("quiet", 70), ("single", 17), ("double", 13))
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
@@ -21,6 +22,11 @@ CASE_DIRECTORY = REPOSITORY / "tests" / "cases"
 
 CLEAN = True
 UNCLEAN = False
+
+CHECK_POSITIONS = range(model.HAMMING_DATA, model.HAMMING_LENGTH)
+PARTLY_CLEAN_PLANS = (
+    (CLEAN, UNCLEAN, UNCLEAN), (UNCLEAN, CLEAN, UNCLEAN), (UNCLEAN, UNCLEAN, CLEAN),
+    (CLEAN, CLEAN, UNCLEAN), (CLEAN, UNCLEAN, CLEAN), (UNCLEAN, CLEAN, CLEAN))
 
 
 # Frame data
@@ -189,6 +195,54 @@ def acceptable(kind, word, hard, magnitudes, plan, protected, depth):
     return True
 
 
+def check_bit_matters(hard, magnitudes, decision, flags, position, depth):
+    """True when raising check or parity bit `position` alone changes the data that pass 2 decides."""
+    updated_hard, updated = model.raise_reliability(hard, magnitudes, decision, flags)
+    raised_hard = updated_hard & ~(1 << position) | decision & (1 << position)
+    raised = list(updated)
+    raised[position] = 3
+    kept = model.chase_decode(updated_hard, updated, depth).decision
+    changed = model.chase_decode(raised_hard, raised, depth).decision
+    return (kept ^ changed) & model.DATA_MASK != 0
+
+
+def noise_check_bit(rng, word, protected, position, depth):
+    """Weak bits and errors on unprotected data bits, with `position` the weakest bit of the last segment."""
+    low, _ = model.segment_bounds(depth)[-1]
+    free = [i for i in range(model.HAMMING_DATA) if not protected >> i & 1]
+    magnitudes = [strong_magnitude(rng) for _ in range(model.HAMMING_LENGTH)]
+    for i in free:
+        if rng.random() < WEAK_RATE:
+            magnitudes[i] = rng.randrange(2)
+    for i in range(low, position):
+        magnitudes[i] = max(magnitudes[i], 1)
+    magnitudes[position] = 0
+
+    hard = word
+    errors = {rng.choice([i for i in free if i >= low])}
+    errors.update(rng.sample(free, rng.choice((1, 2, 3))))
+    for error in errors:
+        hard ^= 1 << error
+        magnitudes[error] = max(rng.randrange(3), int(low <= error < position))
+    return hard, magnitudes
+
+
+# In a partly clean frame the check and parity bits keep their channel LLRs.
+# These codewords decode to other data in pass 2 when one such bit alone is
+# raised, to catch a wrong flag on that bit.
+def make_check_bit_llr(rng, word, position, plan, depth, fallbacks):
+    protected = protected_mask(plan)
+    for _ in range(CHECK_BIT_ATTEMPTS):
+        hard, magnitudes = noise_check_bit(rng, word, protected, position, depth)
+        decision = model.chase_decode(hard, magnitudes, depth).decision
+        if (decision ^ word) & protected:
+            continue
+        if check_bit_matters(hard, magnitudes, decision, plan, position, depth):
+            return hard, magnitudes
+    fallbacks.append(f"check bit {position}")
+    return word, channel_magnitudes(rng)
+
+
 def make_codeword_llr(rng, word, kind, plan, depth, fallbacks):
     protected = protected_mask(plan)
     if kind != "quiet":
@@ -220,17 +274,31 @@ def choose_kinds(rng, plan):
     return kinds
 
 
-def make_frame_beats(builder, plan, beats=model.FRAME_BEATS):
+def place_check_bit_codewords(rng, kinds):
+    """One codeword slot for each check and parity position in each codeword of a beat."""
+    ordinary = {name for name, _ in NOISE_MIX}
+    positions = {}
+    for c in range(model.CODEWORDS_PER_BEAT):
+        slots = [s for s in range(c, len(kinds), model.CODEWORDS_PER_BEAT) if kinds[s] in ordinary]
+        positions.update(zip(rng.sample(slots, len(CHECK_POSITIONS)), CHECK_POSITIONS))
+    return positions
+
+
+def make_frame_beats(builder, plan, beats=model.FRAME_BEATS, check_bits=False):
     """LLRs of the first `beats` beats of a frame; plan gives the RS codewords meant to be clean."""
     rng = builder.rng
     words = make_frame_words(rng)
     kinds = choose_kinds(rng, plan)
+    positions = place_check_bit_codewords(rng, kinds) if check_bits else {}
     llrs = []
     for b in range(beats):
         codewords = []
         for c in range(model.CODEWORDS_PER_BEAT):
-            kind = kinds[2 * b + c]
-            codewords.append(make_codeword_llr(rng, words[b][c], kind, plan, builder.depth, builder.fallbacks))
+            slot = 2 * b + c
+            if slot in positions:
+                codewords.append(make_check_bit_llr(rng, words[b][c], positions[slot], plan, builder.depth, builder.fallbacks))
+            else:
+                codewords.append(make_codeword_llr(rng, words[b][c], kinds[slot], plan, builder.depth, builder.fallbacks))
         llrs.append(model.pack_beat(codewords))
     return llrs
 
@@ -255,9 +323,9 @@ class CaseBuilder:
                 control |= model.CONTROL_RESET
             self.slots.append((control, llr))
 
-    def frame(self, plan):
+    def frame(self, plan, check_bits=False):
         self.plans.append(plan)
-        self.beats(make_frame_beats(self, plan))
+        self.beats(make_frame_beats(self, plan, check_bits=check_bits))
 
     def partial(self, count):
         self.beats(make_frame_beats(self, None, count))
@@ -391,6 +459,13 @@ def case_positions(builder, frames=5, count=400):
     builder.idle(4)
 
 
+def case_check_bits(builder):
+    builder.idle(reset=True)
+    for plan in PARTLY_CLEAN_PLANS:
+        builder.frame(plan, check_bits=True)
+    builder.idle(4)
+
+
 CASES = (
     ("workload", 101, case_workload),
     ("alternate", 102, case_alternate),
@@ -398,6 +473,7 @@ CASES = (
     ("resets", 104, case_resets),
     ("lanerate", 105, case_lanerate),
     ("positions", 106, case_positions),
+    ("check_bits", 107, case_check_bits),
 )
 
 
@@ -410,6 +486,20 @@ def check_plans(name, builder, result):
     for number, (frame, plan) in enumerate(zip(complete, builder.plans)):
         if frame.flags != tuple(plan):
             sys.exit(f"{name}: frame {number} has clean flags {frame.flags}, planned {plan}")
+
+
+def check_bit_codewords(slots, result, frame, depth):
+    """Codewords of a partly clean frame that a raised check or parity bit would change, and the bits they cover."""
+    codewords = 0
+    covered = set()
+    for s in frame.slots:
+        for c in range(model.CODEWORDS_PER_BEAT):
+            hard, magnitudes = model.unpack_codeword(slots[s][1], c)
+            decision = result.traces[s].pass1[c].decision
+            positions = [p for p in CHECK_POSITIONS if check_bit_matters(hard, magnitudes, decision, frame.flags, p, depth)]
+            codewords += bool(positions)
+            covered.update((c, p) for p in positions)
+    return codewords, len(covered)
 
 
 def summarize(name, slots, result, depth):
@@ -440,6 +530,14 @@ def summarize(name, slots, result, depth):
     print(f"  counters since the last reset: {counters.frames} frames, {counters.aborted} aborted, "
           f"{counters.clean} clean RS codewords, {counters.invalid} invalid, flagged by threshold 0-7: "
           f"{' '.join(str(n) for n in counters.flagged)}")
+
+    partly_clean = [f for f in result.frames if f.complete and any(f.flags) and not all(f.flags)]
+    if partly_clean:
+        found = [check_bit_codewords(slots, result, frame, depth) for frame in partly_clean]
+        bits = model.CODEWORDS_PER_BEAT * len(CHECK_POSITIONS)
+        print(f"  partly clean frames: {len(partly_clean)}, codewords in each that pass 2 would decide otherwise "
+              f"with one check or parity bit raised: {' '.join(str(count) for count, _ in found)}, covering "
+              f"{' '.join(str(covered) for _, covered in found)} of the {bits} check and parity bits of a beat")
 
 
 def main():

@@ -1329,10 +1329,16 @@ module reuss_fec_tb;
   endtask
 
   task automatic run_alternate();
-    max_cycles = 6000;
+    max_cycles = 12000;
     load_case("alternate");
     begin_run();
     ring_idle(8);
+    play_case(HOLD_LIGHT);
+    wait_drained();
+    check_counters(1, 2);
+
+    // The next case opens with its own reset slot, which clears the counts.
+    load_case("check_bits");
     play_case(HOLD_LIGHT);
     wait_drained();
     check_counters(1, 2);
