@@ -139,7 +139,7 @@ flat timing across a hierarchy does not apply.
 | `make figures` | after `make signoff`, the figures of the integration notes from the same build folder |
 | `make clock-skew`, `check-vt`, `check-floorplan`, `census` | the own clock, Vt and floorplan checks and the instance counts by kind |
 | `make workload-power` | power at TT on the workload of a built database (`POWER_ODB`, on the flow's estimate or `POWER_SPEF`), with the activity of an earlier sign-off run (`POWER_SIGNOFF`) |
-| `python3 model/make_cases.py` | regenerates `tests/cases/` |
+| `python3 model/make_cases.py` | regenerates the seven cases in `tests/cases/` from fixed seeds; `check_bits`, which run `alternate` plays after its own case, has a frame under each partly clean plan with codewords whose pass-2 data changes if a single check or parity bit is raised |
 
 Everything runs on eight threads unless `NUM_CORES` says otherwise, and
 results repeat at a fixed thread count. `build/` is not committed, and a
