@@ -6,7 +6,7 @@ One row for each flow run that decided something. Slack and area are at
 the SS corner with 5% derate and 27 ps setup uncertainty; hold at FF
 with 8 ps. Runs use eight threads, except final-3 to final-11, which use
 twelve, and cts-9 and cts-10 (its global route too), which use three, and cts-12 to cts-15, which use six, and power-1 and power-2, which use
-three, and power-3 and power-4, which use eleven; final-12 to final-14 use eight. Records of the
+three, and power-3 and power-4, which use eleven; final-12 to final-15 use eight. Records of the
 runs are the ``.rst`` files beside this one.
 
 .. list-table::
@@ -342,6 +342,19 @@ runs are the ``.rst`` files beside this one.
      - 0 router violations; sign-off's router, DRC and LVS items pass
      - 55,451 placed cells, 5,048 hold cells
      - 9,245 (sign-off)
+   * - final-15
+     - the whole flow from an empty build folder, ``make finish handoff``
+       at dc0efc3 and ``make signoff SIGNOFF_FLAGS=--record`` at 0634821
+       (the same flow inputs, and the bench's new case ``check_bits``),
+       eight threads pinned
+     - 0 (worst slack +18.3, sign-off)
+     - 0
+     - +0.5 (sign-off); every figure and own-check line as final-14,
+       gate-level runs 24 of 24 with the new case
+     - 0
+     - 0 router violations; sign-off's router, DRC and LVS items pass
+     - 55,451 placed cells, 5,048 hold cells
+     - 9,245 (sign-off)
 
    * - power-1
      - tree stage and global route on final-10's placement: clusters for
@@ -379,7 +392,8 @@ Cell counts leave out the six macros, taps and fill.
 ``signoff.csv`` is written by ``signoff run signoff/reuss_fec.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``), which rewrites
 each figure's row; every row now holds run final-14's value
-(``excerpts/signoff_final14.txt``). Final-13 and final-12 wrote theirs
+(``excerpts/signoff_final14.txt``), which final-15 wrote again unchanged
+(``excerpts/signoff_final15.txt``). Final-13 and final-12 wrote theirs
 before it (``excerpts/signoff_final13.txt``,
 ``excerpts/signoff_final12.txt``). Run final-10's values
 (``excerpts/signoff_final10.txt``) were written again unchanged by

@@ -46,7 +46,12 @@ on eight threads pinned to eight cores, through the own checks, then
 those of run final-13 (commit 8b13102, the same flow inputs up to
 placement), and its tree stage and global route were run first from the
 same content to judge the tree (`runs/closure.rst`, section Snapshot
-copy at the check edge). The
+copy at the check edge). Run final-15 built the flow again from an empty
+build folder at commit dc0efc3, whose flow inputs are those of 28a21ae,
+and ran `make signoff SIGNOFF_FLAGS=--record`
+at commit 0634821, whose bench adds case `check_bits`. It repeated every
+recorded figure and every own-check line of final-14
+(`runs/excerpts/signoff_final15.txt`). The
 SRAM has a typical-only timing view, so paths through it, and the SRAM
 share of power and IR drop, are estimates.
 
@@ -54,7 +59,7 @@ share of power and IR drop, are estimates.
 |---|---|---|---|
 | Throughput | 2 Hamming codewords per enabled cycle | 2.0 (run `workload`, RTL) | met |
 | Latency | fixed, at most 100 enabled cycles | 85 for every beat | met |
-| Bit-exact against the model | every east output in every cycle | 24 of 24 gate-level runs pass on the final netlist | met |
+| Bit-exact against the model | every east output in every cycle | 24 of 24 gate-level runs pass on the final netlist (final-15, with case `check_bits`) | met |
 | Equivalence | final netlist equal to synthesis and RTL | equal | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 96.7% and 90% of mutants, survivors 8, 90 and 105 argued in the review table | met |
 | Compute clock | 0.889 ns at SS, 5% derate, 27 ps uncertainty | worst setup slack +18.3 ps | met |
