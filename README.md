@@ -114,6 +114,11 @@ Open and noted:
 - The sign-off DRC samples 74 of the die's 368 windows.
 - Three mutant survivors (8, 90, 105) are argued in the review table,
   not killed.
+- A probe of the reliability update without the valid mask on its frame
+  flags (`frame_flags` in place of `frame_flags & {3{valid_79}}`) passes
+  every bench run. By reasoning it changes only beats with valid low,
+  which the east port shows as zero and no counter counts, so no output
+  can show it. No proof was run.
 - A torn snapshot needs unequal path delays, which zero-delay simulation
   cannot show. The tests are two assertions: the counter copies never
   load within one `clk` cycle of a change of the hold registers
